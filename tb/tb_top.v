@@ -127,6 +127,7 @@ module tb_top;
 `include "tb_case.vh"
 `ifdef TB_FAULTS
 `include "tb_faults.vh"
+`include "tb_corner.vh"
 `endif
 `ifdef TB_IO
 `include "tb_io.vh"
@@ -223,7 +224,11 @@ module tb_top;
 `endif
 
 `ifdef TB_FAULTS
-        if (do_load != 0 && do_faults != 0) begin
+        found = $value$plusargs("corner=%h", corner_mask);
+        if (do_load != 0 && corner_mask != 0) begin
+            read_case_files;
+            run_corner;
+        end else if (do_load != 0 && do_faults != 0) begin
             read_case_files;
             run_faults;
         end else
