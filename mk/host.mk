@@ -7,7 +7,7 @@ CDC_SOURCES  := rtl/common/cdc_fifo.v rtl/common/cdc_handshake.v \
 HOST_BUILD   := $(BUILD)/host
 HOST_SEEDS   ?= 1 2 3 4
 
-.PHONY: host-lint host-ooc host-rate
+.PHONY: host-lint host-ooc host-rate host-frames
 lint: host-lint
 
 host-lint:
@@ -56,3 +56,15 @@ host-rate:
 	iverilog -g2012 -o $(HOST_BUILD)/rate/pins_rate.vvp tb/host/pins_rate_tb.v rtl/host/host_pins.v
 	vvp -n $(HOST_BUILD)/rate/pins_rate.vvp | tee $(HOST_BUILD)/rate/run.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q "pins_rate: PASS" $(HOST_BUILD)/rate/run.log
+
+# 256-word frames through the assembled design with no stalls, outside CI
+HOST_RATE_TB := $(BUILD)/host/frames
+host-frames: $(HOST_RATE_TB)/tb_top
+	$(HOST_RATE_TB)/tb_top +directed=0 +usb_rx_stall=0 +usb_tx_stall=0 | tee $(HOST_RATE_TB)/run.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) tools/host_frames.py $(HOST_RATE_TB)/run.log doc/host.rst
+
+$(HOST_RATE_TB)/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_FPGA_RTL)
+	@mkdir -p $(@D)
+	$(VERILATOR_TB) +define+TB_RATE $(TB_SOURCES) $(TB_FPGA_RTL) -Mdir $(@D)/obj -o ../tb_top > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }

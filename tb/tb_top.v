@@ -135,6 +135,9 @@ module tb_top;
 `ifdef TB_COV
 `include "tb_cov.vh"
 `endif
+`ifdef TB_RATE
+`include "tb_rate.vh"
+`endif
 
     // Check the control outputs once the core has answered.
     integer xcheck;
@@ -212,6 +215,9 @@ module tb_top;
 
         if (do_directed != 0)
             run_directed;
+`ifdef TB_RATE
+        run_rate;
+`endif
 `ifdef TB_IO
         if (io_mask != 0)
             run_io;

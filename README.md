@@ -86,6 +86,7 @@ synthesizes and packs the whole design, and plants the faults listed in
 | `make coverage`, `make cov-planted` | line coverage of every testbench merged over the FPGA build, planted faults of the coverage cases (outside CI) |
 | `make vec-size`, `make lane-size` | vector slice and lane group size against their budgets (outside CI) |
 | `make ooc-lane`, `make ooc-vec`, `make host-ooc`, `make ooc-cpu`, `make motor-ooc`, `make mac-ooc`, `make trace-ooc`, `make ooc-fp` | out-of-context timing of each unit |
+| `make host-frames` | 256-word frames through the assembled design with no stalls, against the rate table of `doc/host.rst` (outside CI) |
 | `make pnr SEED=n`, `make pnr-seeds` | full place and route, one seed or four side by side |
 | `make pnr-standin`, `make placement-standin`, `make bit-standin` | place and route of every unit but the solver, which a stand-in replaces, on four seeds, its picture and bitstream |
 | `make placement`, `make bit` | placement picture and bitstream of one seed |
