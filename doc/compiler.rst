@@ -245,7 +245,7 @@ Full-size figures
 -----------------
 
 The figures below come from the ``rtl/params.json`` in the tree (grid 7,
-engine lengths 39 and 30, ``rhs`` 4 and 2 cycles per row with a drain of 20,
+engine lengths 40 and 31, ``rhs`` 4 and 2 cycles per row with a drain of 20,
 scale drain 6, phase gap 2, reduction 8). The iterations count one
 right-hand side phase at the start of the window:
 
@@ -261,9 +261,9 @@ Fillers                         0                0
 Segments                        5,407            4,105
 Slots T                         2,273            2,164
 Balanced bound on T             1,920            1,810
-Forward / backward cycles       2,292 / 3,376    2,183 / 3,243
+Forward / backward cycles       2,292 / 3,363    2,183 / 3,216
 Scale / right-hand side cycles  134 / 418        134 / 422
-Cycles per iteration            5,818            5,576
+Cycles per iteration            5,805            5,549
 Iterations in 90,112 cycles     15               16
 ==============================  ===============  ===============
 

@@ -159,7 +159,9 @@ The fill counts every word from the oldest frame not yet released to the word
 being written, including the frame in progress. After each change of XOFF the
 transmitter sends a PAUSE frame, with ``PAUSE_QUANTA`` if XOFF is set when the
 frame starts and with 0 if it is clear. While XOFF stays set, the PAUSE is
-sent again when half of its quanta have run out. A PAUSE frame goes out after
+sent again once half its quanta, rounded down, have passed since the start of
+the PAUSE before it, counted in whole quanta, so up to one quantum early. A
+PAUSE frame goes out after
 the frame in progress and its gap, ahead of any queued frame, and even while a
 received PAUSE holds the transmitter. It carries the station address as its
 source and is padded to 64 bytes.

@@ -112,13 +112,20 @@ clock after the bridge stops driving, and RD# one clock after that.
 
 Responses have priority over reading. When a byte is waiting and TXE# is low,
 the bridge ends reading within two clocks. It stops writing when no byte
-waits, or TXE# is high, and the chip has bytes for it.
+waits, or TXE# is high, and the chip has bytes for it. While a response or
+trace byte waits, the bridge reads requests only while TXE# is high, so
+register access during a readout relies on the chip's stalls. A chip at its
+rated 40 MB/s holds TXE# high about a third of the time, so a request is
+answered within about two trace frames, while a chip that took a byte every
+clock would never let a request in.
 
 Rates
 -----
 
 A frame moves one byte per CLKOUT edge when the chip does not stall, in both
-directions. The bring-up bench measured, with no stalls:
+directions. The bring-up bench measured, with no stalls, all but the n = 4 read
+frame, which ``make host-frames`` measures in the assembled design. That target
+also checks the n = 3 and n = 4 rows against the MAC and SRAM windows:
 
 ===================================  ============  ===========
 Case                                 Bytes         usb clocks
@@ -127,6 +134,7 @@ write frame, 256 words               1,029 in      1,029
 read frame, 256 words, n = 2         1,026 out     1,026
 read frame, 256 words, n = 3         1,026 out     1,026
 write frame, 256 words, n = 4        1,029 in      1,154 to 1,215
+read frame, 256 words, n = 4         1,026 out     1,225
 ===================================  ============  ===========
 
 The figures above predate the transmit stage register. Every response byte
@@ -138,15 +146,18 @@ with TXE# low and checks that they leave in order in 1,026 consecutive
 clocks. The first write comes five clocks after reset, four before the
 stage register.
 
-Here ``n`` is the cycle of ``bus_valid`` in which the target answers with
-``bus_ready`` (n = 1 when it answers in the first cycle). The master starts
-the next word in the cycle after ``bus_ready``, so the register bus carries
-one word every ``n`` core clocks, 25 M words/s at n = 2. A 256-word frame at
-one byte per clock needs 15 M words/s, which is one word every 3.33 core
-clocks. A read or write burst therefore keeps the FIFO chip busy as long as
-the target answers by its third cycle. A slower target (n = 4 and above)
-limits the burst to 12.5 M words/s, and the bridge then holds RD# high or
-leaves gaps between response bytes.
+Here ``n`` counts from the bridge's own request. It is the cycle in which the
+answer reaches the bridge (n = 1 when it comes in the first cycle). The
+master starts the next word in the cycle after the answer, so the register
+bus carries one word every ``n`` core clocks, 25 M words/s at n = 2. The
+register-bus arbiter registers every request, which adds one cycle. A target
+that answers in its second cycle (system registers, MAC window) therefore
+gives the n = 3 figures, and one that answers in its third (CPU control, SRAM
+window, row map) the n = 4 figures. A 256-word frame at one byte per clock
+needs 15 M words/s, which is one word every 3.33 core clocks. A read or write
+burst therefore keeps the FIFO chip busy when the target answers by its
+second cycle. A slower target limits the burst to 12.5 M words/s or less, and
+the bridge then holds RD# high or leaves gaps between response bytes.
 
 A read response starts only when its first word has arrived, and a write
 response only when its status has arrived, so a response never waits on the

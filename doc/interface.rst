@@ -63,7 +63,8 @@ one-cycle ``ready`` that also carries ``rdata`` and ``error[1:0]`` (0 OK,
 1 decode, 2 busy). One transfer is outstanding per master. The host bridge and
 the CPU are the two masters; an arbiter grants them in turn, so when both
 address one register in the same cycle the order between them is free and
-each transfer is applied whole.
+each transfer is applied whole. Bits outside a register's listed fields are
+ignored on a write and read as 0.
 
 Address map
 -----------
@@ -104,9 +105,11 @@ Offset  Name            Type  Content
 0x08    SCRATCH         RW    any value, reset 0
 0x0C    RESET_CAUSE     RW1C  bit n set when domain n left reset since the
                               last clear: 0 core, 1 hram, 2 eth_tx,
-                              3 eth_rx, 4 usb. The core leaving reset
-                              reads as 0x01, and bits 1 to 4 record
-                              exits while the core runs.
+                              3 eth_rx, 4 usb. Exits during a core
+                              reset are recorded as the core leaves
+                              it, so a reset of the core alone reads
+                              0x01, a PLL lock loss 0x07 and a board
+                              reset 0x17.
 0x10    CYCLE_LO        RO    core cycle counter, low word (latches high)
 0x14    CYCLE_HI        RO    high word latched by the last CYCLE_LO read
 ======  ==============  ====  ============================================
@@ -124,8 +127,11 @@ Offset  Name              Type  Content
 ======  ================  ====  =========================================
 0x000   CTRL              W     bit 0 START: run iterations until
                                 converged or MAX_ITER. Bit 1 STEP: run one
-                                iteration. Bit 2 ABORT: stop at the next
-                                phase boundary. Bit 3 FACTORIZE: factorize
+                                iteration. Bit 2 ABORT: stop at the end
+                                of the current iteration (the first one
+                                when it comes during the right-hand side
+                                phase). ABORTED stays clear if that
+                                iteration converged. Bit 3 FACTORIZE: factorize
                                 ``K(RHO)`` into the spare L plane and D^-1
                                 copy. START, STEP and FACTORIZE are idle
                                 writes.
@@ -236,13 +242,19 @@ ignored, and reads of STATE_COMMIT, TRAJ_DATA and TRAJ_COMMIT return 0.
 
 START and STEP clear CONVERGED, ITER_LIMIT, FACTOR_FAULT and ABORTED. A run
 stops after the iteration that converges, after MAX_ITER iterations, or after
-one iteration for STEP. ABORT and a double error stop it at the end of the
-current phase. START and STEP answer BUSY while FACTOR_VALID is clear, and
+one iteration for STEP. A double error stops it at the end of the current
+phase, ABORT at the end of the current iteration. START and a periodic solve
+begin with the right-hand side phase. A STEP skips it when the run before it
+ended with an iteration and no idle register or slice word has been written
+and no swap has taken place since. START and STEP answer BUSY while
+FACTOR_VALID is clear, and
 a CTRL write that is answered BUSY starts nothing. STRUCT_FAULT stays set
 until the host writes a structure entry's low word or a K value table entry.
 REFACTOR_REQ is cleared by a write of CONFIG and as the refactorization
 control section gives. RUN_CYCLES counts from the accepted START or
-STEP write to the last busy cycle. ECC_INJECT applies to a write of a
+STEP write to the last busy cycle. RUN_CYCLES is 3 plus the ITER_CYCLES of
+each iteration, plus RHS_CYCLES + 2 when the run begins with the right-hand
+side phase. ECC_INJECT applies to a write of a
 structure entry's low word, an L plane entry or a D^-1 word, and host reads
 of these words count their ECC events too. Offsets of the solver window that
 are not listed answer a decode error, and writes of read-only registers are
@@ -438,9 +450,8 @@ Host reads a status register during a solve      allowed, value of the
                                                  cycle of the read
 Engine D^-1 write to a slice while the period    the engine write waits
 controller's request to that slice is in flight  until the request is done
-ABORT during a solve                             solve stops at the next
-                                                 phase boundary, vectors
-                                                 hold a mixed state,
+ABORT during a solve                             solve stops at the end of
+                                                 the current iteration,
                                                  STATUS.ABORTED
 Core reset during a host frame                   RESET status, rest of the
                                                  frame discarded

@@ -219,7 +219,10 @@ UART and LEDs (0x30_6000)
 Offset   Name            Type  Reset    Content
 =======  ==============  ====  =======  =========================================
 0x6000   UART_DATA       RW    0        write: bits 7:0 byte to send, BUSY when
-                                        the transmit queue holds 4 bytes. Read:
+                                        the transmit queue holds 4 bytes
+                                        besides the one being sent, so five
+                                        writes in a row are accepted from
+                                        idle. Read:
                                         bits 7:0 oldest received byte, bit 8
                                         VALID, the read takes the byte
 0x6004   UART_STATUS     mix   0x2      bit 0 TX_FULL, bit 1 TX_IDLE, bit 2
@@ -262,7 +265,8 @@ or ENABLE do, and a pulse shorter than the dead time is dropped.
 
 Over a carrier period with ``0 < c < 5000`` and a dead time ``D``, the high
 switch is on for max(2 ``c`` - ``D``, 0) cycles and the low switch for
-max(10,000 - 2 ``c`` - ``D``, 0) cycles.
+max(10,000 - 2 ``c`` - ``D``, 0) cycles, where ``D`` is PWM_DEADTIME, or 1 when
+PWM_DEADTIME is 0.
 
 Shadow registers and invalid periods
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -65,6 +65,7 @@ A period is invalid, and the previous command is held, only when:
 * no iteration completed before the solve deadline.
 
 The controller also starts no solve, so the period is invalid, when the
+state was not committed by the state deadline, when the
 ``l`` stream has not finished by the state deadline or the solver is still
 running a host-started solve then, and while ``PERIODIC`` is clear. The
 solver ends a ``solve_start`` at once with no iteration while

@@ -205,6 +205,19 @@ that meets three rules:
    ``mem1_read(K)``) falls in a cycle in which a close entry whose row lives
    in the same slice reads memory 1 (``u + 4``).
 
+The offsets of a row's accesses are counted in cycles from its start:
+
+==============  =================  ===============
+Offset          Variable row       Equality row
+==============  =================  ===============
+``xt_read``     4                  3
+``mem1_read``   3, 4, 6 and 19     3
+``mem3_read``   0, 9, 19 and 22    4
+``b_write``     33                 23
+``w_write``     33                 23
+length          40                 31
+==============  =================  ===============
+
 Entry ``k`` of the list is stored in word 15 of local row ``k``:
 
 =======  ==========================================================
