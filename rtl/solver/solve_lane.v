@@ -392,11 +392,14 @@ module solve_lane #(
                          || (pipe_active[10] && pipe_backward[10]);
         end
 
+    // Select each address by the valid request of its stage. A stage's
+    // direction bit alone still holds the last stream's direction for the
+    // first cycles after a start.
     always @(posedge clk)
         if (ce) begin
-            op_rd_addr  <= pipe_backward[2]  ? pipe_label[29:20]   : decode_col;
-            row_rd_addr <= pipe_backward[5]  ? decode_row          : pipe_label[59:50];
-            wr_slice    <= pipe_backward[10] ? pipe_slice[14:12] : pipe_slice[23:21];
+            op_rd_addr  <= pipe_active[2]  && pipe_backward[2]  ? pipe_label[29:20] : decode_col;
+            row_rd_addr <= pipe_active[5]  && !pipe_backward[5] ? pipe_label[59:50] : decode_row;
+            wr_slice    <= pipe_active[10] && pipe_backward[10] ? pipe_slice[14:12] : pipe_slice[23:21];
             wr_data     <= add_y;
         end
 
