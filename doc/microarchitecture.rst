@@ -125,7 +125,10 @@ ECC event           the first cycle of the entry in the decode stage, or
 ``ecc_corrected`` pulses once per corrected word, so a structure word and its
 L value count as two events, and the second pulse follows one cycle later
 when both are corrected in one read. ``ecc_double`` pulses for a double error
-in an L plane and ``ecc_double_struct`` for one in the structure plane.
+in an L plane and ``ecc_double_struct`` for one in the structure plane. The
+stream checks the L value only of an entry whose corrected structure word has
+``row != col`` and no double error, because the lane uses no other value. A
+host read checks every word it returns.
 ``fault`` is set by either pulse and cleared by the next start pulse. A
 structure word with a double error is issued as a filler, so that its labels
 never reach the crossbar.

@@ -155,7 +155,9 @@ kidx                    36:27  K value table index of K_ij, 0 for fill
 
 An entry with ``row == col`` is a filler. It takes one slot, touches no port
 and changes no lane state. The L planes A and B hold the FP32 value of
-``L_ij`` of the entry. Both planes and the structure plane carry SECDED.
+``L_ij`` of the entry. Both planes and the structure plane carry SECDED. A
+solve lane uses no L value of a filler and does not check its L words, so
+they need not be written and whatever they hold raises no ECC event.
 
 SECDED code
 ~~~~~~~~~~~

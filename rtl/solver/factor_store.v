@@ -281,9 +281,12 @@ module factor_store #(
         end
 
     // Queue corrected events, because a stream read can correct the entry
-    // and its value in one cycle and each one is counted.
+    // and its value in one cycle and each one is counted. A filler's L words
+    // are never written, so the stream checks only the value of an entry with
+    // row != col and a sound structure word.
+    wire stream_value = stream_take && entry[19:10] != entry[9:0] && !struct_double;
     wire struct_check = stream_take || raw_struct;
-    wire value_check  = stream_take || raw_value;
+    wire value_check  = stream_value || raw_value;
     wire [1:0] corrected_now = {1'b0, struct_check && struct_corrected}
                              + {1'b0, value_check && value_corrected};
     reg  [2:0] corrected_pending;
