@@ -416,6 +416,12 @@ label's bits 2:0. They pass one register stage in the solver top:
 3. The gate stays open up to and including the cycle of the slice's
    ``aux_ack``, so the slice clears its acknowledge before its clock stops.
 
+The slice tracks a request with a five-stage token, and the ``l`` write
+takes its product from the last stage. The clock of an ``h`` write or a
+``z`` read stops with that token still in an early stage, so every
+``aux_en`` restarts the token at the first stage and a left token never
+acts for the next request.
+
 A host store or slice access waits while a request is pending or in flight,
 because both use the slice's memory ports. The controller issues requests
 only while the sequencer is idle, and the sequencer holds the first phase of

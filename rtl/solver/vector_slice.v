@@ -764,13 +764,16 @@ module vector_slice (
             end
         end
 
-    // period control requests
+    // Start every request with an empty token pipeline. The clock stops
+    // soon after the acknowledge of an h write or a z read, which leaves its
+    // token in a later stage, and that token must not act for the next
+    // request.
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             aux_tok  <= 5'd0;
             aux_ack  <= 1'b0;
         end else if (ce) begin
-            aux_tok <= {aux_tok[3:0], aux_en};
+            aux_tok <= aux_en ? 5'd1 : {aux_tok[3:0], 1'b0};
             aux_ack <= (aux_tok[0] && aux_kind != AUX_L) || (aux_tok[4] && aux_kind == AUX_L);
         end
 
