@@ -58,6 +58,14 @@ slice request of the period controller is pending or in flight. The sequencer
 raises it two cycles before the first phase, so the slices are clocked when
 the first start pulse arrives. The crossbar and the sequencer are not gated.
 
+The enable also stays high for the first cycle after a run stops, whatever
+stopped it. In that cycle the sequencer's ``halt`` makes every lane drop its
+stream and every vector slice drop its phase and the operations in flight.
+A slice whose gate opens later for the host, the period controller or the
+refactorization engine therefore finds no work left to resume. In a run
+loaded from the compiler's schedule every lane and slice has finished by
+then, so ``halt`` changes nothing.
+
 Solve lanes and crossbar
 ------------------------
 
@@ -115,6 +123,8 @@ read data back      three cycles after the slice memory cycle
                     outputs, ``c + 18 + t_last`` forward and
                     ``c + 15 + u_last`` backward (``c + 15`` and ``c + 12``
                     for a lane without entries)
+``halt``            ``busy`` and every request are clear from the cycle
+                    after ``halt``, and the stream is dropped
 ``backward``        set by ``start_bwd``, cleared by ``start_fwd``
 host request        ``host_en`` in cycle ``h``, which is also the store
                     cycle, ``host_ack`` and ``host_rdata`` in ``h + 3``
@@ -130,8 +140,10 @@ stream checks the L value only of an entry whose corrected structure word has
 ``row != col`` and no double error, because the lane uses no other value. A
 host read checks every word it returns.
 ``fault`` is set by either pulse and cleared by the next start pulse. A
-structure word with a double error is issued as a filler, so that its labels
-never reach the crossbar.
+structure word with a double error is issued as a filler with a gap of 0, so
+that neither its labels nor its gap are used. The later entries of the
+stream no longer keep their slots, so the lane issues them as fillers too,
+and the stream still ends within its phase.
 
 One ``lane_encode`` in the solver top forms the code of every host write for
 the eight lanes (``host_code``). It encodes the write data as the low word

@@ -16,6 +16,7 @@ module sequencer (
     // run state
     output             busy,
     output reg         enable_next,
+    output             halt,
 
     // configuration
     output             plane_sel,
@@ -497,6 +498,10 @@ module sequencer (
                     iterations + 16'd1 == max_iter;
 
     wire event_valid_next = go || iteration_end || (running_q && !running);
+
+    // The slices are clocked for one cycle after a run stops, and the lanes
+    // and vector slices drop their work in it.
+    assign halt = running_q && !running;
 
     assign solve_converged  = !refused_start && converged;
     assign solve_iterations = refused_start ? 16'd0 : iterations;

@@ -12,6 +12,7 @@ module solve_lane #(
     // stream control
     input             start_fwd,
     input             start_bwd,
+    input             halt,
     input      [11:0] num_entries,
     input      [15:0] bwd_wait,
     input             plane_sel,
@@ -121,7 +122,7 @@ module solve_lane #(
         .stream_addr       (read_addr),
         .stream_plane      (plane_sel),
         .stream_load       (load),
-        .stream_take       (take),
+        .stream_take       (take && !halt),
         .entry             (entry),
         .value             (value),
         .entry_double      (entry_double),
@@ -151,7 +152,9 @@ module solve_lane #(
 
     // Wait before each entry. A backward entry waits the gap of the entry
     // taken before it, which the decode stage still holds after its issue.
-    wire [5:0]  entry_gap  = entry[26:21];
+    // The gap of a structure word with a double error is taken as 0, so
+    // that a corrupted gap cannot stretch the stream past its phase.
+    wire [5:0]  entry_gap  = entry_double ? 6'd0 : entry[26:21];
     wire [15:0] entry_wait = !backward    ? {10'd0, entry_gap}
                            : decode_first ? bwd_wait
                            :                {10'd0, decode_gap};
@@ -175,7 +178,18 @@ module solve_lane #(
             if (start || stream_en)
                 fetch_addr <= read_back ? read_addr - 11'd1 : read_addr + 11'd1;
 
-            if (start) begin
+            // Drop the stream when the run stops, so that nothing is left to
+            // resume when the slice clock next runs for another unit.
+            if (halt) begin
+                busy         <= 1'b0;
+                fetch_more   <= 1'b0;
+                issued_all   <= 1'b1;
+                drain        <= 4'd0;
+                fetch_valid  <= 1'b0;
+                raw_valid    <= 1'b0;
+                decode_valid <= 1'b0;
+                decode_ready <= 1'b0;
+            end else if (start) begin
                 busy         <= 1'b1;
                 backward     <= start_bwd;
                 fetch_more   <= first_read && !read_last;
@@ -249,8 +263,20 @@ module solve_lane #(
 
     // A filler takes its slot and nothing else. An entry with a double error
     // in its structure word is turned into a filler so that its labels never
-    // reach the crossbar.
-    wire active = issue && decode_row != decode_col && !decode_double;
+    // reach the crossbar, and so is every later entry of the stream, because
+    // they no longer keep their slots.
+    reg  struct_lost;
+    wire active = issue && decode_row != decode_col && !decode_double && !struct_lost;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            struct_lost <= 1'b0;
+        else if (ce) begin
+            if (start)
+                struct_lost <= 1'b0;
+            else if (issue && decode_double)
+                struct_lost <= 1'b1;
+        end
 
     // segment state per accumulator phase
     reg  [2:0] open_ring;
@@ -279,7 +305,7 @@ module solve_lane #(
         if (!rst_n) begin
             pipe_active <= 14'd0;
         end else if (ce) begin
-            pipe_active <= {pipe_active[12:0], active};
+            pipe_active <= halt ? 14'd0 : {pipe_active[12:0], active};
         end
 
     always @(posedge clk)
@@ -385,11 +411,11 @@ module solve_lane #(
             row_rd_valid <= 1'b0;
             wr_valid     <= 1'b0;
         end else if (ce) begin
-            op_rd_valid  <= (active && !backward) || (pipe_active[2] && pipe_backward[2]);
-            row_rd_valid <= (active && backward && decode_close)
-                         || (pipe_active[5] && !pipe_backward[5] && pipe_close[5]);
-            wr_valid     <= (pipe_active[13] && !pipe_backward[13] && pipe_close[13])
-                         || (pipe_active[10] && pipe_backward[10]);
+            op_rd_valid  <= !halt && ((active && !backward) || (pipe_active[2] && pipe_backward[2]));
+            row_rd_valid <= !halt && ((active && backward && decode_close)
+                                   || (pipe_active[5] && !pipe_backward[5] && pipe_close[5]));
+            wr_valid     <= !halt && ((pipe_active[13] && !pipe_backward[13] && pipe_close[13])
+                                   || (pipe_active[10] && pipe_backward[10]));
         end
 
     // Select each address by the valid request of its stage. A stage's

@@ -291,7 +291,7 @@ module solver (
     // ------------------------------------------------------------------
     // Sequencer
 
-    wire         enable_run;
+    wire         enable_run, halt;
     wire         plane_sel, dinv_copy;
     wire [95:0]  lane_entries;
     wire [127:0] lane_bwd_wait, slice_rows;
@@ -317,6 +317,7 @@ module solver (
         .reg_error          (reg_error),
         .busy               (seq_busy),
         .enable_next        (enable_run),
+        .halt               (halt),
         .plane_sel          (plane_sel),
         .dinv_copy          (dinv_copy),
         .lane_entries       (lane_entries),
@@ -521,6 +522,7 @@ module solver (
                 .rst_n             (rst_n),
                 .start_fwd         (start_fwd),
                 .start_bwd         (start_bwd),
+                .halt              (halt),
                 .num_entries       (lane_entries[12*s +: 12]),
                 .bwd_wait          (lane_bwd_wait[16*s +: 16]),
                 .plane_sel         (plane_sel),
@@ -566,6 +568,7 @@ module solver (
                 .scale_start    (scale_start),
                 .bwd_start      (start_bwd),
                 .fwd_active     (fwd_active),
+                .halt           (halt),
                 .num_var        (slice_rows[16*s +: 8]),
                 .num_eq         (slice_rows[16*s+8 +: 8]),
                 .num_slots      (num_slots),

@@ -9,6 +9,7 @@ module vector_slice (
     input             scale_start,
     input             bwd_start,
     input             fwd_active,
+    input             halt,
     input      [7:0]  num_var,
     input      [7:0]  num_eq,
     input      [15:0] num_slots,
@@ -148,7 +149,7 @@ module vector_slice (
             age_valid <= {AGES{1'b0}};
             age_eq    <= {AGES{1'b0}};
         end else if (ce) begin
-            if (scale_start || rhs_start) begin
+            if (scale_start || rhs_start || halt) begin
                 age_valid <= {AGES{1'b0}};
             end else if (grid_edge) begin
                 age_valid <= {age_valid[AGES-2:0], start_row};
@@ -195,7 +196,7 @@ module vector_slice (
             op_valid <= {(ENG_STAGES-1){1'b0}};
             op_eq    <= {(ENG_STAGES-1){1'b0}};
         end else if (ce) begin
-            op_valid <= at_valid[ENG_STAGES-2:0];
+            op_valid <= halt ? {(ENG_STAGES-1){1'b0}} : at_valid[ENG_STAGES-2:0];
             op_eq    <= at_eq[ENG_STAGES-2:0];
         end
 
@@ -243,9 +244,13 @@ module vector_slice (
             grid_phase  <= 3'd0;
             grid_unit   <= 13'd0;
         end else if (ce) begin
+            // A run that stops drops every phase, so that nothing is left
+            // to resume when the slice clock next runs for another unit.
             if (rhs_start) begin
                 rhs_run   <= 1'b1;
                 rhs_count <= 10'd0;
+            end else if (halt) begin
+                rhs_run <= 1'b0;
             end else if (rhs_run) begin
                 rhs_count <= rhs_count + 10'd1;
                 if (rhs_count == rhs_end)
@@ -255,6 +260,8 @@ module vector_slice (
             if (scale_start) begin
                 scale_run   <= 1'b1;
                 scale_count <= 8'd0;
+            end else if (halt) begin
+                scale_run <= 1'b0;
             end else if (scale_run) begin
                 scale_count <= scale_count + 8'd1;
                 if (scale_count == num_rows + 8'd6)
@@ -266,7 +273,7 @@ module vector_slice (
                 bwd_cycle  <= 14'd1;
                 grid_phase <= 3'd1;
                 grid_unit  <= 13'd0;
-            end else if (rhs_start || scale_start || bwd_idle) begin
+            end else if (rhs_start || scale_start || bwd_idle || halt) begin
                 bwd_run <= 1'b0;
             end else if (bwd_run && bwd_cycle != 14'h3FFF) begin
                 bwd_cycle  <= bwd_cycle + 14'd1;
@@ -308,7 +315,7 @@ module vector_slice (
             entry_index <= 7'd0;
             list_done   <= 1'b0;
         end else if (ce) begin
-            entry_take <= prog_read;
+            entry_take <= prog_read && !halt;
             if (scale_start) begin
                 entry_index <= 7'd0;
                 entry_valid <= 1'b0;
@@ -440,8 +447,8 @@ module vector_slice (
             rv_tok <= 14'd0;
             re_tok <= 8'd0;
         end else if (ce) begin
-            rv_tok <= {rv_tok[12:0], rhs_var};
-            re_tok <= {re_tok[6:0], rhs_eq};
+            rv_tok <= halt ? 14'd0 : {rv_tok[12:0], rhs_var};
+            re_tok <= halt ? 8'd0 : {re_tok[6:0], rhs_eq};
         end
 
     always @(posedge clk)
@@ -477,7 +484,7 @@ module vector_slice (
         if (!rst_n)
             scale_tok <= 5'd0;
         else if (ce)
-            scale_tok <= {scale_tok[3:0], scale_row};
+            scale_tok <= halt ? 5'd0 : {scale_tok[3:0], scale_row};
 
     always @(posedge clk)
         if (ce) begin
@@ -690,7 +697,7 @@ module vector_slice (
                 if (copy_go)
                     copy_head <= copy_head + 7'd1;
             end
-            copy_write <= copy_go;
+            copy_write <= copy_go && !halt;
         end
 
     always @(posedge clk)
@@ -964,9 +971,9 @@ module vector_slice (
             ecc_corrected <= 1'b0;
             ecc_double    <= 1'b0;
         end else if (ce) begin
-            dinv_counted  <= scale_row || (host_read && host_dinv);
-            ecc_corrected <= dinv_counted && dinv_corrected;
-            ecc_double    <= dinv_counted && dinv_double;
+            dinv_counted  <= !halt && (scale_row || (host_read && host_dinv));
+            ecc_corrected <= !halt && dinv_counted && dinv_corrected;
+            ecc_double    <= !halt && dinv_counted && dinv_double;
         end
 
     always @(posedge clk)

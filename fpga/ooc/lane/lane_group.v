@@ -6,6 +6,7 @@ module lane_group (
     // sequencer and register bus, flopped as they are in the solver
     input              start_fwd,
     input              start_bwd,
+    input              halt,
     input      [95:0]  num_entries,
     input      [127:0] bwd_wait,
     input              plane_sel,
@@ -34,7 +35,7 @@ module lane_group (
     output     [255:0] s_wr_data
 );
     // input flops
-    reg         start_fwd_q, start_bwd_q, plane_sel_q;
+    reg         start_fwd_q, start_bwd_q, halt_q, plane_sel_q;
     reg [95:0]  num_entries_q;
     reg [127:0] bwd_wait_q;
     reg [7:0]   host_en_q;
@@ -47,6 +48,7 @@ module lane_group (
     always @(posedge clk) begin
         start_fwd_q   <= start_fwd;
         start_bwd_q   <= start_bwd;
+        halt_q        <= halt;
         num_entries_q <= num_entries;
         bwd_wait_q    <= bwd_wait;
         plane_sel_q   <= plane_sel;
@@ -110,6 +112,7 @@ module lane_group (
                 .rst_n             (rst_n),
                 .start_fwd         (start_fwd_q),
                 .start_bwd         (start_bwd_q),
+                .halt              (halt_q),
                 .num_entries       (num_entries_q[12*l +: 12]),
                 .bwd_wait          (bwd_wait_q[16*l +: 16]),
                 .plane_sel         (plane_sel_q),

@@ -6,6 +6,7 @@ module lane_ooc (
     // lane control and host port, flopped as they are in the solver
     input              start_fwd,
     input              start_bwd,
+    input              halt,
     input      [11:0]  num_entries,
     input      [15:0]  bwd_wait,
     input              plane_sel,
@@ -50,7 +51,7 @@ module lane_ooc (
     wire ce = 1'b1;
 
     // input flops
-    reg        start_fwd_q, start_bwd_q, plane_sel_q;
+    reg        start_fwd_q, start_bwd_q, halt_q, plane_sel_q;
     reg [11:0] num_entries_q;
     reg [15:0] bwd_wait_q;
     reg        host_en_q, host_we_q, host_high_q;
@@ -67,6 +68,7 @@ module lane_ooc (
     always @(posedge clk) begin
         start_fwd_q       <= start_fwd;
         start_bwd_q       <= start_bwd;
+        halt_q            <= halt;
         num_entries_q     <= num_entries;
         bwd_wait_q        <= bwd_wait;
         plane_sel_q       <= plane_sel;
@@ -110,6 +112,7 @@ module lane_ooc (
         .rst_n             (rst_n),
         .start_fwd         (start_fwd_q),
         .start_bwd         (start_bwd_q),
+        .halt              (halt_q),
         .num_entries       (num_entries_q),
         .bwd_wait          (bwd_wait_q),
         .plane_sel         (plane_sel_q),

@@ -15,6 +15,7 @@ module seq_ooc (
     // run state and configuration
     output reg         busy,
     output reg         enable_next,
+    output reg         halt,
     output reg         plane_sel,
     output reg         dinv_copy,
     output reg [95:0]  lane_entries,
@@ -128,7 +129,7 @@ module seq_ooc (
     wire [95:0]  entries;
     wire [127:0] bwd_wait, rows;
     wire [31:0]  k_sigma, k_rho, k_rho_inv, k_rho_e_inv, k_alpha, k_beta, k_sigma_plus_rho;
-    wire         fwd, bwd, rhs, scale, forward;
+    wire         fwd, bwd, rhs, scale, forward, stop;
     wire [15:0]  slots;
     wire [14:0]  inject;
     wire         done, converged, fault, ev_valid;
@@ -149,6 +150,7 @@ module seq_ooc (
         .reg_error          (error),
         .busy               (running),
         .enable_next        (enable),
+        .halt               (stop),
         .plane_sel          (plane),
         .dinv_copy          (copy),
         .lane_entries       (entries),
@@ -211,6 +213,7 @@ module seq_ooc (
         reg_error      <= error;
         busy           <= running;
         enable_next    <= enable;
+        halt           <= stop;
         plane_sel      <= plane;
         dinv_copy      <= copy;
         lane_entries   <= entries;

@@ -10,6 +10,7 @@ module vec_ooc (
     input               scale_start,
     input               bwd_start,
     input               fwd_active,
+    input               halt,
     input     [7:0]     num_var,
     input     [7:0]     num_eq,
     input     [15:0]    num_slots,
@@ -56,6 +57,7 @@ module vec_ooc (
     reg           scale_start_q;
     reg           bwd_start_q;
     reg           fwd_active_q;
+    reg           halt_q;
     reg [7:0]     num_var_q;
     reg [7:0]     num_eq_q;
     reg [15:0]    num_slots_q;
@@ -92,6 +94,7 @@ module vec_ooc (
         scale_start_q <= scale_start;
         bwd_start_q <= bwd_start;
         fwd_active_q <= fwd_active;
+        halt_q <= halt;
         num_var_q <= num_var;
         num_eq_q <= num_eq;
         num_slots_q <= num_slots;
@@ -153,6 +156,7 @@ module vec_ooc (
         .scale_start (scale_start_q),
         .bwd_start (bwd_start_q),
         .fwd_active (fwd_active_q),
+        .halt (halt_q),
         .num_var (num_var_q),
         .num_eq (num_eq_q),
         .num_slots (num_slots_q),
