@@ -125,6 +125,71 @@ usb      Host bridge USB side resets. A frame in flight is lost without a
          sides, and the readout sends a loss marker first.
 =======  =================================================================
 
+Reset assertion across domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset asserts at any point of a reading clock's cycle, so a register that
+it clears must never be read by a flop that keeps running. The rule is this:
+when a reset R clears a flop F asynchronously, every flop G that F reaches
+through combinational logic must be held in reset whenever R is asserted, or
+R must assert only on edges of G's clock. A flop without a reset passes the
+value on to the flops of its own clock that it feeds, and a memory counts as
+such a flop. The designated readers of an asynchronous signal are exempt:
+the first flop of a one-bit ``cdc_sync2``. A multi-bit ``cdc_sync2`` is not,
+because an asynchronous clear moves several of its bits at once.
+
+``cdc_fifo`` meets the rule because it clears a side's pointers on that
+side's clock, and only while the other side is known to be down. A domain's
+own reset into its own flops meets it trivially.
+
+``make reset-check`` (``fpga/check_resets.py``) checks the rule on the whole
+design. It elaborates ``turini_top`` in yosys (``proc``, ``flatten``,
+``opt_clean``, ``memory_collect``) with every wrapper as a black box that
+the script models by the behaviour described below, and it treats each
+reset net as a logic function of its requests. Each flop with an
+asynchronous reset takes its reset value whenever that reset is asserted,
+and otherwise a free clocked value. The request of every domain synchronizer
+(``u_rst_<domain>``) is free as well, because each domain must be able to
+reset alone. A ``cdc_reset_sync`` output is taken to assert with its input
+and to release only on its own clock, as its header says. The script fails
+on every finding that the table below does not waive, on a waiver that
+matches nothing, and on any netlist it cannot model (an unknown cell or
+wrapper, a clock missing from the clock table, a reset cone with more than
+16 inputs). Its report gives, for each finding, the cleared register and its
+reset, each reading register with the data register or memory port on the
+way, and the requests that assert the reset. It runs in about 15 seconds.
+
+.. reset-waiver-table
+
+================================================  ==========================================  ==========================================================
+Cleared register                                  Reader                                      Reason
+================================================  ==========================================  ==========================================================
+``u_up_*.chain``                                  ``u_sys.*``                                 Domain state copies. ``sys_regs`` acts only on their rise,
+                                                                                              which is on the core clock.
+``u_sys.core_up``                                 ``u_sys.held_rise``                         Either sampled value gives one of the two legal orders of
+                                                                                              the core reset and a domain exit.
+``u_eth.*_reset_view.chain``                      ``u_eth.*_reset_held``                      One-flop synchronizer of the eth reset copy by design,
+                                                                                              with one reader and a core cycle to settle.
+``u_eth.*``                                       ``u_eth.*level_sync.stage1``                Two independent levels in one two-flop synchronizer.
+``u_eth.station``                                 ``u_eth.transmitter.*``                     Quasi-static setting, taken only while the transmitter is
+                                                                                              disabled.
+``u_eth.pause_quanta``                            ``u_eth.transmitter.*``                     Quasi-static setting, taken only while the transmitter is
+                                                                                              disabled.
+``u_cpu.u_motor.*``                               ``u_cpu.u_motor.kill.*_sync.stage1``        Independent flags, each a one-bit synchronizer of its own
+                                                                                              in a shared ``cdc_sync2``.
+``u_cpu.u_motor.kill.*``                          ``u_cpu.u_motor.kill.cause_*``              The osc reset clears every cause bit on the osc clock too,
+                                                                                              so a bit that misses the first edge clears on the next.
+``u_rst_osc.chain``                               ``u_cpu.u_motor.kill.cause_*``              The same synchronous clear of the cause bits.
+================================================  ==========================================  ==========================================================
+
+Wrappers are modelled as follows. A memory wrapper is a register on its
+clock from every input to its read data, and ``mem_dist`` adds a
+combinational path from the read address. ``mem_sdp_2clk`` stores on
+``wclk`` and reads on ``rclk``. The clock gate and the timer divider pass
+their clock through, the gate's ``gce`` is a register of ``enable_next``,
+and the divider's ``tce`` is a register cleared by its ``rst_n``. The PLL's
+``lock`` is an input that can change at any time.
+
 Clock crossings
 ---------------
 

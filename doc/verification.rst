@@ -910,6 +910,38 @@ taken and of a missing event summary.
 
 
 
+Static checks
+-------------
+
+Two checks read the design rather than run it. Both elaborate the files of
+``DESIGN_RTL`` with the ASIC wrapper set and take well under a minute.
+
+=========================  ==================================================
+Target                     Run
+=========================  ==================================================
+``reset-check``            ``fpga/check_resets.py``: every asynchronous reset
+                           that clears a register read by a flop not held in
+                           reset, by the rule and waivers in the clocks
+                           chapter, "Reset assertion across domains"
+``mem-check``              ``fpga/check_memories.py``: every ``$mem_v2`` of
+                           the ASIC elaboration (``proc``, ``opt_clean``,
+                           ``memory_collect``) outside ``rtl/wrap/``, and
+                           every DP16KD and TRELLIS_DPR16X4 of ``make synth``
+                           outside a wrapper instance, each with its module,
+                           array and size
+``reset-check-planted``    ``reset-check`` with ``cdc_fifo`` pointers cleared
+                           by their own reset, which must fail and name the
+                           host FIFO pointers
+``mem-check-planted``      ``mem-check`` with the CPU register file as a
+                           plain array, which must fail and name it
+=========================  ==================================================
+
+``mem-check`` reuses the FPGA netlist of ``make synth`` and runs synthesis
+first when it is missing, or reads the netlist that you give in
+``MEM_FPGA``. ``MEM_TOP`` checks one module and what lies below it. The
+behavioural clock models (``pll``, ``osc_internal``) are read as black boxes,
+because yosys cannot parse them, and they hold no memory.
+
 Netlist smoke test
 ------------------
 

@@ -40,9 +40,9 @@ def port_header(path):
 
 
 def behavioural(path):
-    """A wrapper model with delays or real numbers, which yosys cannot read."""
+    """A clock model with real numbers or a forever loop, which yosys cannot read."""
     text = open(path).read()
-    return bool(re.search(r"\breal\b|#\s*\(|\bforever\b", text))
+    return bool(re.search(r"\breal\b|\bforever\b", text))
 
 
 def run_yosys(files, wrappers, includes, top, folder, memories=False):
