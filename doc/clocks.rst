@@ -142,8 +142,10 @@ because an asynchronous clear moves several of its bits at once.
 side's clock, and only while the other side is known to be down. A domain's
 own reset into its own flops meets it trivially.
 
-``make reset-check`` (``fpga/check_resets.py``) checks the rule on the whole
-design. It elaborates ``turini_top`` in yosys (``proc``, ``flatten``,
+``make reset-check`` checks the rule on the whole design. It runs
+``fpga/check_resets.py``, a companion of ``fpga/check_crossings.py`` that
+reads the netlist before technology mapping instead of the routed design. It
+elaborates ``turini_top`` in yosys (``proc``, ``flatten``,
 ``opt_clean``, ``memory_collect``) with every wrapper as a black box that
 the script models by the behaviour described below, and it treats each
 reset net as a logic function of its requests. Each flop with an

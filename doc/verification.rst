@@ -938,7 +938,7 @@ Target                     Run
 
 ``mem-check`` reuses the FPGA netlist of ``make synth`` and runs synthesis
 first when it is missing, or reads the netlist that you give in
-``MEM_FPGA``. ``MEM_TOP`` checks one module and what lies below it. The
+``MEM_FPGA``. The
 behavioural clock models (``pll``, ``osc_internal``) are read as black boxes,
 because yosys cannot parse them, and they hold no memory.
 

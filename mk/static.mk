@@ -6,7 +6,6 @@ STATIC_INCLUDES  = $(patsubst -I%,--include %,$(INCLUDES))
 # files under check, replaced by the planted runs below
 RESET_RTL ?= $(DESIGN_RTL)
 MEM_RTL   ?= $(DESIGN_RTL)
-MEM_TOP   ?= turini_top
 
 # FPGA netlist, make synth's own unless given
 MEM_FPGA  ?=
@@ -23,7 +22,7 @@ reset-check:
 mem-check:
 	@$(if $(MEM_FPGA),true,$(MAKE) --no-print-directory synth)
 	@echo "mem-check: $(words $(MEM_RTL)) files, FPGA netlist $(or $(MEM_FPGA),$(SYNTH_DIR)/turini.json)"
-	$(PYTHON) fpga/check_memories.py --top $(MEM_TOP) $(STATIC_INCLUDES) --wrappers "$(WRAP_ASIC)" \
+	$(PYTHON) fpga/check_memories.py $(STATIC_INCLUDES) --wrappers "$(WRAP_ASIC)" \
 	  --fpga $(or $(MEM_FPGA),$(SYNTH_DIR)/turini.json) --build $(STATIC_DIR)/memories $(MEM_RTL)
 
 # Each planted run must fail and name the planted fault. A check that
