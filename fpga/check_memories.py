@@ -46,7 +46,7 @@ def asic_offenders(design, top):
         for cell_name, cell in sorted(module["cells"].items()):
             if cell["type"] != "$mem_v2":
                 continue
-            total += 1
+            total += len(paths[name])
             if src.startswith(WRAPPER_FOLDER):
                 continue
             p = cell["parameters"]
@@ -110,7 +110,7 @@ def main():
         say(f"elaborating {args.top} from {len(args.files)} files with the ASIC wrappers, memories collected")
         design = run_yosys(args.files, args.wrappers.split(), args.include, args.top, args.build, memories=True)
         total, asic = asic_offenders(design, args.top)
-        say(f"ASIC netlist: {total} memories, {len(asic)} outside the wrappers")
+        say(f"ASIC netlist: {total} memory instances, {len(asic)} arrays outside the wrappers")
         for (module, array, size, width), entry in asic.items():
             say(f"OUTSIDE module {module} array {array}, {size} x {width} bits ({entry['src']}), "
                 f"{len(entry['instances'])} instance{'s' if len(entry['instances']) != 1 else ''}: "
