@@ -188,6 +188,13 @@ Test file                       Checked
                                 port that leaks stale words after a usb
                                 reset, and an unknown control output must
                                 each fail
+``test_static_checks.py``       ``fpga/check_resets.py`` on two small
+                                domains (``tests/cases/static``). A flop
+                                cleared by its own domain's reset passes, one
+                                cleared by either domain's reset and read
+                                by the other is reported, a waiver clears
+                                it, and a stale waiver or a missing clock
+                                table fails
 ==============================  ===========================================
 
 Double-precision reference

@@ -45,7 +45,7 @@ def behavioural(path):
     return bool(re.search(r"\breal\b|\bforever\b", text))
 
 
-def run_yosys(files, wrappers, includes, top, folder, memories=False):
+def run_yosys(files, wrappers, includes, top, folder, memories=False, defines=()):
     """Elaborate the design and write it as JSON. The wrappers are black
     boxes, or with memories set they are read whole but for the behavioural
     clock models."""
@@ -59,8 +59,8 @@ def run_yosys(files, wrappers, includes, top, folder, memories=False):
         for path in wrappers:
             if path not in whole:
                 out.write(port_header(path))
-    include = " ".join(f"-I{path}" for path in includes)
-    steps = [f"read_verilog {include} {' '.join(files + whole)}",
+    options = " ".join([f"-I{path}" for path in includes] + [f"-D{name}" for name in defines])
+    steps = [f"read_verilog {options} {' '.join(files + whole)}",
              f"read_verilog -lib {stubs}",
              f"hierarchy -check -top {top}",
              "proc"]
@@ -685,6 +685,7 @@ def main():
     parser.add_argument("--clocks", required=True, help="doc/clocks.rst, for the clock and waiver tables")
     parser.add_argument("--top", default="turini_top")
     parser.add_argument("--include", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--wrappers", required=True, help="wrapper files, read as black boxes")
     parser.add_argument("--build", required=True, help="folder for the netlist and the report")
     parser.add_argument("--no-waivers", action="store_true", help="report every finding, waived or not")
@@ -702,7 +703,7 @@ def main():
         clock_nets = {net: domain for net, (domain, _) in clocks.items()}
         say(f"{len(clock_nets)} clocks and {len(waivers)} waivers in {args.clocks}")
         say(f"elaborating {args.top} from {len(args.files)} files with the wrappers as black boxes")
-        design = run_yosys(args.files, args.wrappers.split(), args.include, args.top, args.build)
+        design = run_yosys(args.files, args.wrappers.split(), args.include, args.top, args.build, defines=args.define)
         netlist = Netlist(design, args.top, clock_nets)
         findings = analyse(netlist, sorted(set(clock_nets.values())), say)
     except (OSError, KeyError, ValueError, NetlistError, subprocess.TimeoutExpired) as error:
