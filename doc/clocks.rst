@@ -159,7 +159,8 @@ matches nothing, and on any netlist it cannot model (an unknown cell or
 wrapper, a clock missing from the clock table, a reset cone with more than
 16 inputs). Its report gives, for each finding, the cleared register and its
 reset, each reading register with the data register or memory port on the
-way, and the requests that assert the reset. It runs in about 15 seconds.
+way, and the requests that assert the reset, and it is kept in
+``$(BUILD)/static/resets/findings.txt``. The check runs in about 15 seconds.
 
 .. reset-waiver-table
 

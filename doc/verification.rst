@@ -944,7 +944,7 @@ Target                     Run
 =========================  ==================================================
 
 ``mem-check`` reuses the FPGA netlist of ``make synth`` and runs synthesis
-first when it is missing, or reads the netlist that you give in
+first when it is missing or out of date, or reads the netlist that you give in
 ``MEM_FPGA``. The
 behavioural clock models (``pll``, ``osc_internal``) are read as black boxes,
 because yosys cannot parse them, and they hold no memory.
