@@ -188,6 +188,13 @@ Test file                       Checked
                                 port that leaks stale words after a usb
                                 reset, and an unknown control output must
                                 each fail
+``test_static_checks.py``       ``fpga/check_resets.py`` on two small
+                                domains (``tests/cases/static``). A flop
+                                cleared by its own domain's reset passes, one
+                                cleared by either domain's reset and read
+                                by the other is reported, a waiver clears
+                                it, and a stale waiver or a missing clock
+                                table fails
 ==============================  ===========================================
 
 Double-precision reference
@@ -909,6 +916,38 @@ start without a cause, of the count of FACTORIZE starts against the writes
 taken and of a missing event summary.
 
 
+
+Static checks
+-------------
+
+Two checks read the design rather than run it. Both elaborate the files of
+``DESIGN_RTL`` with the ASIC wrapper set and take well under a minute.
+
+=========================  ==================================================
+Target                     Run
+=========================  ==================================================
+``reset-check``            ``fpga/check_resets.py``: every asynchronous reset
+                           that clears a register read by a flop not held in
+                           reset, by the rule and waivers in the clocks
+                           chapter, "Reset assertion across domains"
+``mem-check``              ``fpga/check_memories.py``: every ``$mem_v2`` of
+                           the ASIC elaboration (``proc``, ``opt_clean``,
+                           ``memory_collect``) outside ``rtl/wrap/``, and
+                           every DP16KD and TRELLIS_DPR16X4 of ``make synth``
+                           outside a wrapper instance, each with its module,
+                           array and size
+``reset-check-planted``    ``reset-check`` with ``cdc_fifo`` pointers cleared
+                           by their own reset, which must fail and name the
+                           host FIFO pointers
+``mem-check-planted``      ``mem-check`` with the CPU register file as a
+                           plain array, which must fail and name it
+=========================  ==================================================
+
+``mem-check`` reuses the FPGA netlist of ``make synth`` and runs synthesis
+first when it is missing or out of date, or reads the netlist that you give in
+``MEM_FPGA``. The
+behavioural clock models (``pll``, ``osc_internal``) are read as black boxes,
+because yosys cannot parse them, and they hold no memory.
 
 Netlist smoke test
 ------------------
