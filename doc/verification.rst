@@ -315,6 +315,66 @@ to fail on a fault planted in a copy of ``rtl/`` with
 ``make tb-faults-planted``, which reads the faults from
 ``tests/cases/fault_planted.tsv`` and needs every listed case to fail.
 
+Solver corner cases
+-------------------
+
+The solver corner cases run on the same fault build with ``+corner=HEX`` and
+need cases of their own, which ``make tb-corner-solver`` compiles and finds
+through ``+corner_root=DIR``. Each case starts with a core reset, so it does
+not depend on the cases before it, and each failed check prints a line
+``[tb] FAIL <case>: ...``. The run takes about 30 s once the testbench is
+built.
+
+===  ========================  ================================================
+Bit  Case                      Checked
+===  ========================  ================================================
+0    ``corner_new_schedule``   ``corner_n3m2h4`` is loaded with the bring-up
+                               flow and stepped once. Then the same problem
+                               packed with every lane stream on the next lane
+                               down (``tools/relane.py``) is loaded into the
+                               structure, L plane A and the registers, which
+                               read back as written. The STEP must match the
+                               second iteration of that schedule's
+                               ``expect.hex``
+1    ``corner_filler_word``    a double error is written into the L plane A
+                               word of the first filler of ``corner_n3m2h4``.
+                               The STEP must count no ECC event, leave
+                               ``FACTOR_FAULT`` and ``REFACTOR_REQ`` clear and
+                               match iteration 0
+2    ``corner_filler_engine``  the engine flow (``tools/engine_load.py``), with
+                               a double error and a single error planted in
+                               the filler words of L plane B before
+                               FACTORIZE. After the swap ``CONFIG`` must read
+                               3, and the STEP must count no ECC event, start
+                               no refactorization and match iteration 0
+3    ``corner_phase_stop``     ``corner_n2m1h3`` stepped once, then bits 26
+                               and 2 flipped in the structure entry whose
+                               longer gap pushes the most entries past the end
+                               of its stream. The STEP must end with
+                               ``STRUCT_FAULT`` and ``REFACTOR_REQ`` alone.
+                               After the documented recovery (the entry
+                               rewritten, every slice word reloaded, CONFIG)
+                               no lane may have requested the crossbar while
+                               the solver was idle, and the STEP must match
+                               iteration 0
+4    ``corner_period_l``       three periods of the closed loop of
+                               ``corner_loop_n3m1h3``, in which the host
+                               writes the next step, the state and
+                               ``STATE_COMMIT`` right after each boundary and
+                               touches no slice (``tools/quiet_loop.py``).
+                               ``PERIOD_STATUS``, both norms and ``COMMAND``
+                               must equal the model's loop in every period,
+                               and ``l`` and ``h`` of the window after the
+                               last one
+===  ========================  ================================================
+
+In ``corner_loop_n3m1h3`` the label of ``u_0`` shares slice 0 with two window
+rows, so the ``z`` read that ends a period is the last side request of that
+slice before the next ``l`` stream. The design's own crossbar and memory port
+checks would stop the run at their first message, so the target raises
+Verilator's error limit, lets every case reach its own checks and then fails
+on any such message in the log.
+
 Refactorization control testbench
 ---------------------------------
 
