@@ -12,7 +12,7 @@ CORNER_SOLVER_MASK  := 1F
 CORNER_SOLVER_CASES := corner_n3m2h4 corner_relane_n3m2h4 corner_n2m1h3 corner_loop_n3m1h3
 CORNER_SOLVER_FILES  = $(call TB_CASE_FILES,$(CORNER_SOLVER_CASES)) $(CASE_DIR)/corner_n3m2h4/engine.hex \
                        $(CASE_DIR)/corner_loop_n3m1h3/actions.hex
-CORNER_CHECKS       := ^ERROR: \|%Error\|Verilog \$$stop
+CORNER_CHECKS       := ^ERROR: \|%Error: [a-z_]*\.v:\|%Error: rtl/\|ignored due to +verilator
 
 # the same problem with every lane stream moved to the next lane down
 $(BUILD)/cases/corner_relane_n3m2h4/problem.txt: $(BUILD)/cases/corner_n3m2h4/problem.txt

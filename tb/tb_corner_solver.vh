@@ -414,8 +414,7 @@
                 corner_late_requests = 0;
                 corner_watch = 1'b1;
                 corner_step(status_value);
-                corner_check(!status_value[BIT_BUSY] && status_value[BIT_STRUCT_FAULT]
-                             && !status_value[BIT_FACTOR_VALID] && status_value[BIT_REFACTOR_REQ],
+                corner_check(status_value[9:0] == 10'h050,
                              "STATUS after the stop is not STRUCT_FAULT and REFACTOR_REQ alone");
 
                 // documented recovery: rewrite the word, reload the slices, CONFIG
