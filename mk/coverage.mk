@@ -60,8 +60,8 @@ $(COV_DIR)/top/tb_top $(COV_DIR)/faults/tb_top: $(COV_DIR)/%/tb_top: $(COV_DEPEN
 	@mkdir -p $(@D)
 	@echo "cov-$*: building the top-level testbench"
 	$(COV_VERILATOR) $(if $(filter faults,$*),+define+TB_FAULTS,+define+TB_COV) -Itb $(INCLUDES) \
-	  --top-module tb_top $(TB_SOURCES) $(TB_FPGA_RTL) -Mdir $(@D)/obj -o ../tb_top > $(@D)/build.log 2>&1 \
-	  || { tail -40 $(@D)/build.log; exit 1; }
+	  --top-module tb_top $(TB_SOURCES) $(if $(filter faults,$*),$(TB_BOARD_MODELS)) $(TB_FPGA_RTL) \
+	  -Mdir $(@D)/obj -o ../tb_top > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 cov-top:
 	@$(MAKE) --no-print-directory $(COV_DIR)/top/tb_top $(call TB_CASE_FILES,$(TB_SHORT) $(COV_TOP_CASES)) \

@@ -3,12 +3,13 @@ FAULTS_DIR    := $(BUILD)/verif/faults
 TB_FAULTS     ?= small_n2m1h4
 VERILATOR_TB3 := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 3 +define+TB_FAULTS \
                  -Itb $(INCLUDES) --top-module tb_top
+TB_BOARD_MODELS := tb/phy/rgmii_phy.v tb/hyperram/hyperram_model.v
 
 .PHONY: tb-faults tb-gate
 
-$(FAULTS_DIR)/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_FPGA_RTL)
+$(FAULTS_DIR)/tb_top: $(TB_SOURCES) $(TB_BOARD_MODELS) $(TB_HEADERS) $(TB_FPGA_RTL)
 	@mkdir -p $(@D)
-	$(VERILATOR_TB3) $(TB_SOURCES) $(TB_FPGA_RTL) -Mdir $(@D)/obj -o ../tb_top > $(@D)/build.log 2>&1 \
+	$(VERILATOR_TB3) $(TB_SOURCES) $(TB_BOARD_MODELS) $(TB_FPGA_RTL) -Mdir $(@D)/obj -o ../tb_top > $(@D)/build.log 2>&1 \
 	  || { tail -40 $(@D)/build.log; exit 1; }
 
 # ECC flips, ABORT, refused writes and the core reset edge on one small case
@@ -46,7 +47,7 @@ planted-%:
 	mask=$$1; shift; \
 	echo "planted-$*: built with the fault, cases $$*"; \
 	$(subst -j 3,-j 1,$(VERILATOR_TB3)) -I$$dir/rtl/gen -I$$dir/rtl/solver -I$$dir/rtl/host \
-	  $(TB_SOURCES) $(patsubst rtl/%,$$dir/rtl/%,$(TB_FPGA_RTL)) -Mdir $$dir/obj -o ../tb_top > $$dir/build.log 2>&1 \
+	  $(TB_SOURCES) $(TB_BOARD_MODELS) $(patsubst rtl/%,$$dir/rtl/%,$(TB_FPGA_RTL)) -Mdir $$dir/obj -o ../tb_top > $$dir/build.log 2>&1 \
 	  || { echo "build failed" > $(PLANT_DIR)/$*.status; exit 0; }; \
 	stdbuf -oL $$dir/tb_top +case=$(CASE_DIR)/$(TB_FAULTS) +directed=0 +faults=1 +fault_mask=$$mask $(TB_PLUSARGS) \
 	  > $$dir/run.log 2>&1; \

@@ -35,10 +35,20 @@
 `define DUT_EVENT_DATA   32'd0
 `define DUT_SIDE_WAIT    1'b0
 `else
+`ifdef TB_FAULTS
+    // receive pins driven by the PHY model below
+    wire       rgmii_rxc;
+    wire [3:0] rgmii_rxd;
+    wire       rgmii_rx_ctl;
+`else
     // idle board around the device
     reg rgmii_rxc;
     initial rgmii_rxc = 1'b0;
     always #4000 rgmii_rxc = ~rgmii_rxc;
+
+    wire [3:0] rgmii_rxd    = 4'h0;
+    wire       rgmii_rx_ctl = 1'b0;
+`endif
 
     wire       usb_siwu_n;
     wire       rgmii_txc;
@@ -78,8 +88,8 @@
         .usb_oe_n     (usb_oe_n),
         .usb_siwu_n   (usb_siwu_n),
         .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rxd    (4'h0),
-        .rgmii_rx_ctl (1'b0),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
         .rgmii_txc    (rgmii_txc),
         .rgmii_txd    (rgmii_txd),
         .rgmii_tx_ctl (rgmii_tx_ctl),
@@ -107,6 +117,50 @@
         .uart_rx      (1'b1),
         .led          (led)
     );
+
+`ifdef TB_FAULTS
+    // PHY on the RGMII and MDIO pins
+    wire phy_mdio_out;
+    wire phy_mdio_oe;
+
+    rgmii_phy phy (
+        .phy_rst_n (phy_rst_n),
+        .txc       (rgmii_txc),
+        .txd       (rgmii_txd),
+        .tx_ctl    (rgmii_tx_ctl),
+        .rxc       (rgmii_rxc),
+        .rxd       (rgmii_rxd),
+        .rx_ctl    (rgmii_rx_ctl),
+        .mdc       (mdc),
+        .mdio      (mdio),
+        .mdio_out  (phy_mdio_out),
+        .mdio_oe   (phy_mdio_oe)
+    );
+
+    assign mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
+
+    // HyperRAM on its pins
+    wire [7:0] hyperram_dq;
+    wire       hyperram_dq_oe;
+    wire       hyperram_rwds;
+    wire       hyperram_rwds_oe;
+
+    hyperram_model hyperram (
+        .ck       (hram_ck),
+        .ck_n     (hram_ck_n),
+        .cs_n     (hram_cs_n),
+        .reset_n  (hram_rst_n),
+        .dq_in    (hram_dq),
+        .dq_out   (hyperram_dq),
+        .dq_oe    (hyperram_dq_oe),
+        .rwds_in  (hram_rwds),
+        .rwds_out (hyperram_rwds),
+        .rwds_oe  (hyperram_rwds_oe)
+    );
+
+    assign hram_dq   = hyperram_dq_oe ? hyperram_dq : 8'hzz;
+    assign hram_rwds = hyperram_rwds_oe ? hyperram_rwds : 1'bz;
+`endif
 
     // control outputs for the four-state check
     wire [40:0] control_outputs = {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, rgmii_txc, rgmii_txd,

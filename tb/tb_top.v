@@ -257,6 +257,14 @@ module tb_top;
             if (xcheck_cycles < 1000)
                 $fatal(1, "four-state check ran only %0d cycles", xcheck_cycles);
         end
+`ifdef TB_FAULTS
+        checks = checks + 1;
+        if (phy.errors != 0 || hyperram.errors != 0) begin
+            $display("[tb] %0t FAIL %0d PHY model errors, %0d HyperRAM model errors", $time,
+                     phy.errors, hyperram.errors);
+            errors = errors + 1;
+        end
+`endif
         if (errors != 0)
             $fatal(1, "testbench failed with %0d errors", errors);
         if (checks == 0)
