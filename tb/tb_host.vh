@@ -64,6 +64,13 @@
         integer   i;
         begin
             receive_byte(value);
+`ifdef TB_FAULTS
+            // set aside trace frames that arrive ahead of the response
+            while (value == 8'h13 || value == 8'h62) begin
+                take_trace_frame(value);
+                receive_byte(value);
+            end
+`endif
             if (value == 8'hFF)
                 kind = 8'hFF;
             else if (value != (kind | 8'h80)) begin
