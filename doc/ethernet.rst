@@ -608,8 +608,8 @@ wrappers and the ECP5 cell models. Eleven faults planted one at a time in
 copies of the RTL (a wrong CRC residue, PAUSE ignored, a gap of 11, no XOFF,
 no drop count at a transmit reset, MDC too fast, MDIO sampled a bit late,
 padding to 59, the address filter open, a gap of 13, an unreset output) each
-made the bench fail. The top-level testbench does not drive the MAC yet, so
-the RGMII pins and the DDR cells have not been run with it.
+made the bench fail. The top-level testbench runs the RGMII pins and the DDR
+cells only in its corner case ``board_pause_once`` (verification chapter).
 
 The short resets are covered by the acceptance cases ``reset_short`` and
 ``reset_short_rx`` of ``make mac-test``, which the verification chapter

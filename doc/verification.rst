@@ -14,7 +14,8 @@ them skips.
 Top-level testbench
 -------------------
 
-``tb/tb_top.v`` instantiates ``turini_top`` with an idle board around it and
+``tb/tb_top.v`` instantiates ``turini_top`` with an idle board around it
+(with PHY and HyperRAM models in the fault build, see `Corner cases`_) and
 ``tb/usb_fifo_model.v``, a model of an FT232H in synchronous 245 FIFO mode.
 The model moves a byte on every CLKOUT edge where RXF# and RD# (or TXE# and
 WR#) are both low. It stops with an error if RD# goes low without OE# low a
@@ -219,9 +220,10 @@ case.
 Limits
 ------
 
-The testbench does not yet model the Ethernet PHY, the HyperRAM, the ADCs,
-the encoders or the gate drivers. Their inputs are tied idle, so the kill
-path, trace readout and period timing are not checked at the top level.
+The testbench ties the ADCs, the encoders and the gate drivers idle, and it
+models the Ethernet PHY and the HyperRAM only in the fault build. The short
+cases therefore check neither the MAC, the trace readout, the kill path nor
+period timing.
 A run that ends in ``$fatal`` writes no coverage data, so the coverage
 figure comes from the cases that passed. ``RESET_CAUSE`` after a core reset
 is checked strictly against the register
@@ -314,6 +316,88 @@ check the first and report the other two without checking them. Each case has be
 to fail on a fault planted in a copy of ``rtl/`` with
 ``make tb-faults-planted``, which reads the faults from
 ``tests/cases/fault_planted.tsv`` and needs every listed case to fail.
+
+Corner cases
+------------
+
+The corner cases also run in the ``TB_FAULTS`` build, on ``small_n2m1h4``,
+and you pick them with ``+corner=HEX``. Bits 0 to 7 select solver cases and
+bits 8 to 15 board cases. Each failing check prints ``[tb] FAIL <case>:``
+with its reason, and the run fails if any case failed. ``make
+tb-corner-board`` runs every board case (about 6 s).
+
+In this build the board carries the PHY model of the MAC acceptance bench
+on the RGMII and MDIO pins and the HyperRAM model of the trace unit
+testbench on the HyperRAM pins. The PHY starts its receive clock only when
+the MAC releases ``phy_rst_n``, so the other fault cases see the eth_rx
+domain held in reset as before. Any error reported by either model fails
+the run at its end.
+
+Trace frames reach the host in the same byte stream as the register
+responses. Wherever a response header is due, the host tasks take a frame
+that starts with 0x13 (a 512-byte burst) or 0x62 (an 8-byte marker) and
+store it. Between requests the cases take frames until the port has been
+quiet for 300 USB cycles. Before and after its traffic, a trace case stops
+capture with the readout on and reads ``BURSTS`` and ``STATUS`` until every
+committed burst has arrived, the memory is ready and no loss is pending. The
+parser checks the burst headers, burst numbers, packet types and lengths
+and the zero padding, and it forms each packet's full capture time from the
+BURST and TIME packets before it.
+
+Two probes are used. Both are the signals that ``+trace`` and the event
+macros of ``tb/tb_dut.vh`` already read.
+
+=====================  ==========================================  ==============================
+Probe                  Signals                                     Use
+=====================  ==========================================  ==============================
+register-bus transfer  ``dut.u_bus``: ``busy``, ``target_ready``,   the transfers that the trace
+                       ``owner``, ``bus_write``, ``bus_addr``,      bus source can capture, with
+                       ``bus_wdata``, ``target_rdata``,             their core cycle
+                       ``target_error``
+solver event           ``dut.sol_ev_valid``, ``dut.sol_ev_code``    the RUN_END strobes, printed
+                                                                    and not checked
+=====================  ==========================================  ==============================
+
+===  ====================  ==================================================
+Bit  Case                  Checked
+===  ====================  ==================================================
+8    ``board_pause_once``  The MAC is brought up as the Ethernet chapter
+                           describes. A PAUSE of 100 quanta from the partner
+                           holds a 66-byte frame, which must start within
+                           1 us after the pause time. Then marks of 40 and
+                           10 words, ``PAUSE_QUANTA`` 200 and ``FLOW``, and
+                           eight 64-byte frames from the partner 12 bytes
+                           apart. 20 us after the first PAUSE there must be
+                           one PAUSE on the wire, ``TX_PAUSE`` 1 and XOFF
+                           set, and 65 us after it exactly one repeat. Once
+                           every frame is released, XOFF must be clear, the
+                           last PAUSE must carry 0 quanta, and ``TX_PAUSE``,
+                           ``RX_FRAMES`` and ``TX_FRAMES`` must equal the
+                           wire. Two PAUSE frames of 0 quanta never follow
+                           each other, and two of 200 come at least 99
+                           quanta (50.7 us) apart, because the transmitter
+                           counts whole quanta from a free-running prescaler
+9    ``board_loss_order``  ``CTRL`` 0x15, ``RATE`` 60, ``DEPTH`` 1 and
+                           ``FLUSH_TIME`` 100, then 160 steps from a fixed
+                           seed, each a ``SCRATCH`` write and 0 to 96 idle
+                           USB cycles or a TX window read of 64 to 256
+                           words. Every BUS packet must match a later
+                           transfer in address, data, master, write, error
+                           and capture time, and the LOSS counts since the
+                           previous BUS packet must equal the transfers
+                           skipped. The same holds after the last packet,
+                           ``PACKETS`` plus ``LOST`` must equal the
+                           transfers, and both registers the frames. The
+                           case fails if nothing was lost or no BUS packet
+                           lay between two markers
+10   ``board_run_end``     ``CTRL`` 0x13 at the reset throttle settings, a
+                           load, a STEP and a START with ``MAX_ITER`` 40.
+                           Each run must give RUN_START, one ITERATION or
+                           CONVERGED event per iteration in ``STATUS`` bits
+                           31:16, then RUN_END with the ``STATUS`` word that
+                           the host reads after the run. Any LOSS packet
+                           fails the case
+===  ====================  ==================================================
 
 Refactorization control testbench
 ---------------------------------
