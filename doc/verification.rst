@@ -324,7 +324,7 @@ The corner cases also run in the ``TB_FAULTS`` build, on ``small_n2m1h4``,
 and you pick them with ``+corner=HEX``. Bits 0 to 7 select solver cases and
 bits 8 to 15 board cases. Each failing check prints ``[tb] FAIL <case>:``
 with its reason, and the run fails if any case failed. ``make
-tb-corner-board`` runs every board case (about 6 s).
+tb-corner-board`` runs every board case (about 7 s).
 
 In this build the board carries the PHY model of the MAC acceptance bench
 on the RGMII and MDIO pins and the HyperRAM model of the trace unit
@@ -398,6 +398,17 @@ Bit  Case                  Checked
                            the host reads after the run. Any LOSS packet
                            fails the case
 ===  ====================  ==================================================
+
+Faults planted by hand in copies of ``rtl/``, one at a time, made the checks
+aimed at them fail, and so did a tCSM of 1 us in the HyperRAM model. These
+checks have not been seen to fail: the MAC crossings never coming up, the
+held frame missing or leaving more than 1 us late, XOFF clear too early, a
+wrong received ``LENGTH`` or ``TX_FRAMES``, a bad PAUSE frame or quanta
+other than 0 and 200, two PAUSE frames of 0 quanta in a row, a bad burst
+header, packet type, length or padding, a packet of a source that was not
+enabled, the sum of ``PACKETS`` and ``LOST`` against the transfers, the
+checks that losses and held packets occurred at all, and a START that ends
+neither converged nor at ``MAX_ITER``.
 
 Refactorization control testbench
 ---------------------------------
