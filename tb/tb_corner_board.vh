@@ -211,7 +211,7 @@
             while (index < trace_count) begin
                 header = trace_words[index];
                 if (header[31:24] == 8'h62) begin
-                    // marker frame, one LOSS packet
+                    // take the LOSS packet of a marker frame
                     if (packet_count < PACKET_SLOTS) begin
                         packet_type[packet_count]   = PACKET_LOSS;
                         packet_info[packet_count]   = header[23:16];
@@ -422,7 +422,7 @@
             put_word(MAC_ADDR_HI, {16'd0, BOARD_STATION[47:32]}, ST_OK);
             put_word(MAC_CTRL, 32'h3, ST_OK);
 
-            // a PAUSE of 100 quanta from the partner holds a 66-byte frame
+            // hold a 66-byte frame behind a PAUSE of 100 quanta from the partner
             frames_before = phy_frame_count;
             phy.build_pause(BOARD_PARTNER, 16'd100);
             phy.send_frame(60, 1'b0, -1, 12);
@@ -456,7 +456,7 @@
                             "frame started more than 1 us after the received pause");
             end
 
-            // flow control with marks of 40 and 10 words and 200 quanta
+            // turn on flow control with marks of 40 and 10 words and 200 quanta
             put_word(MAC_CTRL, 32'h0, ST_OK);
             put_word(MAC_WATER_MARK, {6'd0, 10'd10, 6'd0, 10'd40}, ST_OK);
             put_word(MAC_PAUSE_QUANTA, 32'd200, ST_OK);
@@ -466,7 +466,7 @@
                 partner_burst;
             join_none
 
-            // XOFF comes with the third frame
+            // wait for the PAUSE of XOFF, which comes with the third frame
             polls = 0;
             while (phy_pauses(first_pause, 1) == 0 && polls < 1000) begin
                 usb_cycles(30);
@@ -477,7 +477,7 @@
                 first_pause = first_pause + 1;
             first_time = phy_frame_start[first_pause];
 
-            // one PAUSE for the change of XOFF
+            // expect one PAUSE for the change of XOFF
             usb_cycles(1200);
             get_word(MAC_STATUS, value, ST_OK);
             get_word(MAC_TX_PAUSE, word, ST_OK);
@@ -488,7 +488,7 @@
             board_check(phy_pauses(first_pause, 0) == 1, "more than one PAUSE frame for one change of XOFF");
             board_check(word == 32'd1, "TX_PAUSE is not 1 after one change of XOFF");
 
-            // one repeat when half of the 200 quanta have run out
+            // expect one repeat when half of the 200 quanta have run out
             while ($realtime < first_time + 100 * 512000.0 + 14.0e6)
                 usb_cycles(60);
             get_word(MAC_STATUS, value, ST_OK);
@@ -557,7 +557,7 @@
     // ------------------------------------------------------------------
     // A LOSS marker counts only packets older than the next one
 
-    // next value of a 32-bit linear congruential generator
+    // step a 32-bit linear congruential generator
     function [31:0] board_random(input [31:0] state);
         board_random = state * 32'd1664525 + 32'd1013904223;
     endfunction
@@ -603,8 +603,8 @@
             transfer_watch = 1'b1;
             put_word(TRACE_CTRL, 32'h15, ST_OK);
 
-            // SCRATCH writes at random spacing, now and then a TX window
-            // read of 64 to 256 words at the bus rate, from a fixed seed
+            // write SCRATCH at random spacing and now and then read 64 to
+            // 256 words of the TX window at the bus rate, from a fixed seed
             seed = 32'h2BD1_E995;
             reads = 0;
             writes = 0;
@@ -644,8 +644,7 @@
             foreign = 0;
             held = 0;
             for (p = 0; p < packet_count && p < PACKET_SLOTS; p = p + 1) begin
-                // a BUS packet with a marker on each side stood in its holding register while the
-                // source lost more
+                // count BUS packets with a marker on each side, held while the source lost more
                 if (p > 0 && p + 1 < packet_count && packet_type[p] == PACKET_BUS
                         && packet_type[p - 1] == PACKET_LOSS && packet_type[p + 1] == PACKET_LOSS)
                     held = held + 1;
@@ -739,7 +738,7 @@
             put_word(TRACE_CTRL, 32'h13, ST_OK);
             reload_case;
 
-            // a STEP, then a START that runs until it converges
+            // take a STEP, then a START that runs until it converges
             step_once(step_status);
             put_word(MAX_ITER_REG, 32'd40, ST_OK);
             put_word(CTRL, CTRL_START, ST_OK);
