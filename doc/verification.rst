@@ -222,7 +222,7 @@ Limits
 
 The testbench ties the ADCs, the encoders and the gate drivers idle, and it
 models the Ethernet PHY and the HyperRAM only in the fault build. The short
-cases therefore check neither the MAC, the trace readout, the kill path nor
+cases therefore do not check the MAC, the trace readout, the kill path or
 period timing.
 A run that ends in ``$fatal`` writes no coverage data, so the coverage
 figure comes from the cases that passed. ``RESET_CAUSE`` after a core reset
