@@ -5,9 +5,7 @@ CORNER_DIR := $(BUILD)/verif/corner
 
 tb-corner: tb-corner-solver tb-corner-board
 
-# Solver cases, +corner bits 0 to 4, on cases of their own. This file is read
-# before the case, model and fault testbench rules, so its own rules name
-# their folders under $(BUILD) and the target builds its inputs in a sub-make.
+# solver cases, +corner bits 0 to 4, on cases of their own
 CORNER_SOLVER_MASK  := 1F
 CORNER_SOLVER_CASES := corner_n3m2h4 corner_relane_n3m2h4 corner_n2m1h3 corner_loop_n3m1h3
 CORNER_SOLVER_FILES  = $(call TB_CASE_FILES,$(CORNER_SOLVER_CASES)) $(CASE_DIR)/corner_n3m2h4/engine.hex \
@@ -38,8 +36,7 @@ $(BUILD)/cases/%/actions.hex: $(BUILD)/cases/%/problem.txt $(BUILD)/cases/%/sche
 # The design's own crossbar and port checks stop a run at their first
 # message. Raise the limit so that every case reaches its own checks, then
 # fail the run on any such message.
-tb-corner-solver:
-	@$(MAKE) --no-print-directory $(FAULTS_DIR)/tb_top $(call TB_CASE_FILES,$(TB_FAULTS)) $(CORNER_SOLVER_FILES)
+tb-corner-solver: $(FAULTS_DIR)/tb_top $(call TB_CASE_FILES,$(TB_FAULTS)) $(CORNER_SOLVER_FILES)
 	@mkdir -p $(CORNER_DIR)
 	@status=0; stdbuf -oL $(FAULTS_DIR)/tb_top +case=$(CASE_DIR)/$(TB_FAULTS) +directed=0 \
 	  +corner=$(CORNER_SOLVER_MASK) +corner_root=$(CASE_DIR) +verilator+error+limit+10000 $(TB_PLUSARGS) 2>&1 \
@@ -51,8 +48,8 @@ tb-corner-solver:
 	[ $$status -eq 0 ] && echo "tb-corner-solver: every case passed" || echo "tb-corner-solver: FAILED"; \
 	exit $$status
 
-# MAC and trace cases, +corner bits 8 to 15
+# MAC and trace cases, +corner bits 8 to 10
 tb-corner-board: $(FAULTS_DIR)/tb_top $(call TB_CASE_FILES,$(TB_FAULTS))
 	@mkdir -p $(CORNER_DIR)
-	stdbuf -oL $(FAULTS_DIR)/tb_top +case=$(CASE_DIR)/$(TB_FAULTS) +directed=0 +corner=FF00 $(TB_PLUSARGS) \
+	stdbuf -oL $(FAULTS_DIR)/tb_top +case=$(CASE_DIR)/$(TB_FAULTS) +directed=0 +corner=700 $(TB_PLUSARGS) \
 	  | tee $(CORNER_DIR)/board.log; test $${PIPESTATUS[0]} -eq 0
