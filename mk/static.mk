@@ -19,8 +19,7 @@ reset-check:
 	  --build $(STATIC_DIR)/resets $(RESET_RTL)
 
 # memories outside the wrappers, in the ASIC elaboration and the FPGA netlist
-mem-check:
-	@$(if $(MEM_FPGA),true,$(MAKE) --no-print-directory synth)
+mem-check: $(if $(MEM_FPGA),,synth)
 	@echo "mem-check: $(words $(MEM_RTL)) files, FPGA netlist $(or $(MEM_FPGA),$(SYNTH_DIR)/turini.json)"
 	$(PYTHON) fpga/check_memories.py $(STATIC_INCLUDES) --wrappers "$(WRAP_ASIC)" \
 	  --fpga $(or $(MEM_FPGA),$(SYNTH_DIR)/turini.json) --build $(STATIC_DIR)/memories $(MEM_RTL)
@@ -38,7 +37,7 @@ reset-check-planted:
 	  || { echo "reset-check-planted: FAIL, no finding on a host FIFO pointer"; exit 1; }
 	@echo "reset-check-planted: PASS, the unguarded FIFO pointers were reported"
 
-mem-check-planted:
+mem-check-planted: synth
 	@mkdir -p $(STATIC_DIR)/plant
 	$(PYTHON) tools/plant_static.py register_file_array $(STATIC_DIR)/plant/rv32_core.v
 	@if $(MAKE) --no-print-directory mem-check STATIC_DIR=$(STATIC_DIR)/plant \
