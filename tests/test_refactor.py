@@ -42,8 +42,8 @@ def test_factor_against_another_rho_fails(small_case):
 
 
 @pytest.mark.parametrize("name, old, new", [
-    ("sign", "staged_value <= queue[{select_ctx, queue_head[select_ctx]}] ^ SIGN;",
-     "staged_value <= queue[{select_ctx, queue_head[select_ctx]}];"),
+    ("sign", "assign staged_value = queue_words[32*staged_ctx +: 32] ^ SIGN;",
+     "assign staged_value = queue_words[32*staged_ctx +: 32];"),
     ("gather-hazard", "(head_kind == KIND_SCALE || (head_kind == KIND_GATHER && !ctx_pivot[c]))",
      "(head_kind == KIND_SCALE)"),
     ("dinv-hazard", "hazard  = recip_phase != R_IDLE && recip_label == head_col && head_kind == KIND_SCALE;",

@@ -250,12 +250,11 @@ module refactor (
     reg [QUEUE_BITS-1:0] queue_head  [0:CONTEXTS-1];
     reg [QUEUE_BITS-1:0] queue_tail  [0:CONTEXTS-1];
     reg [QUEUE_BITS:0]   queue_count [0:CONTEXTS-1];
-    reg [31:0]           queue       [0:(CONTEXTS << QUEUE_BITS)-1];
 
     // adder issue and its result tags
     reg        staged_valid;
     reg [1:0]  staged_ctx;
-    reg [31:0] staged_value;
+    wire [31:0] staged_value;
     reg        const_req;
     reg        tag_valid [0:2];
     reg        tag_const [0:2];
@@ -345,11 +344,15 @@ module refactor (
     // ------------------------------------------------------------------
     // Entry queue between the front end and the row buffer reads
 
-    reg [70:0] front_queue [0:15];
-    reg [3:0]  front_head, front_tail;
-    reg [4:0]  front_queued;
+    reg  [3:0]  front_head, front_tail;
+    reg  [4:0]  front_queued;
+    wire [3:0]  front_next;
+    wire        front_collide;
+    reg         front_bypass;
+    reg  [70:0] front_written;
+    wire [70:0] front_read;
 
-    wire [70:0] head       = front_queue[front_head];
+    wire [70:0] head       = front_bypass ? front_written : front_read;
     wire        head_last  = head[70];
     wire        head_valid = front_queued != 5'd0;
     wire [1:0]  head_kind  = head[69:68];
@@ -419,16 +422,19 @@ module refactor (
     // ------------------------------------------------------------------
     // Gather descriptors: column, list range and the starting y of each j
 
-    reg [9:0]  desc_col   [0:7];
-    reg [23:0] desc_range [0:7];
-    reg [31:0] desc_y     [0:7];
-    reg [2:0]  desc_head, desc_tail;
-    reg [3:0]  desc_count;
+    reg  [2:0]  desc_head, desc_tail;
+    reg  [3:0]  desc_count;
+    wire [2:0]  desc_next;
+    wire        desc_collide;
+    reg         desc_bypass;
+    reg  [65:0] desc_written;
+    wire [65:0] desc_read;
 
-    wire [9:0]  next_col   = desc_col[desc_head];
-    wire [13:0] next_first = desc_range[desc_head][13:0];
-    wire [9:0]  next_count = desc_range[desc_head][23:14];
-    wire [31:0] next_y     = desc_y[desc_head];
+    wire [65:0] next_desc  = desc_bypass ? desc_written : desc_read;
+    wire [9:0]  next_col   = next_desc[65:56];
+    wire [13:0] next_first = next_desc[45:32];
+    wire [9:0]  next_count = next_desc[55:46];
+    wire [31:0] next_y     = next_desc[31:0];
 
     // lowest free context
     reg       free_found;
@@ -780,10 +786,29 @@ module refactor (
             end
         end
 
-    // decoded entries wait here for their column
+    // Decoded entries wait here for their column. The head is read a cycle
+    // ahead, and a word written to that place in the same cycle is taken
+    // from a register instead, because the macro leaves such a read undefined.
+    wire [70:0] front_word = {s4_last, s4_kind, s4_ctx, entry_col, entry_kidx, l_value, s4_lane, s4_idx};
+
+    assign front_next    = flush ? 4'd0 : front_head + {3'd0, pop};
+    assign front_collide = s4_valid && front_tail == front_next;
+
+    mem_sdp #(.WIDTH(71), .DEPTH(16), .AW(4)) front_queue (
+        .clk (clk), .ce (1'b1),
+        .we (s4_valid), .waddr (front_tail), .wdata (front_word),
+        .re (!front_collide), .raddr (front_next), .rdata (front_read)
+    );
+
     always @(posedge clk)
-        if (s4_valid)
-            front_queue[front_tail] <= {s4_last, s4_kind, s4_ctx, entry_col, entry_kidx, l_value, s4_lane, s4_idx};
+        if (front_collide)
+            front_written <= front_word;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            front_bypass <= 1'b0;
+        else
+            front_bypass <= front_collide;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -873,12 +898,28 @@ module refactor (
     // ------------------------------------------------------------------
     // Gather descriptors from the fetches
 
+    // read ahead with a bypass, as the entry queue
+    wire        desc_push = s6_valid && s6_kind == KIND_MARK;
+    wire [65:0] desc_word = {s6_col, s6_range, s6_fill ? 32'd0 : k_value};
+
+    assign desc_next    = flush ? 3'd0 : desc_head + {2'd0, desc_skip || gather_start};
+    assign desc_collide = desc_push && desc_tail == desc_next;
+
+    mem_sdp #(.WIDTH(66), .DEPTH(8), .AW(3)) descriptors (
+        .clk (clk), .ce (1'b1),
+        .we (desc_push), .waddr (desc_tail), .wdata (desc_word),
+        .re (!desc_collide), .raddr (desc_next), .rdata (desc_read)
+    );
+
     always @(posedge clk)
-        if (s6_valid && s6_kind == KIND_MARK) begin
-            desc_col[desc_tail]   <= s6_col;
-            desc_range[desc_tail] <= s6_range;
-            desc_y[desc_tail]     <= s6_fill ? 32'd0 : k_value;
-        end
+        if (desc_collide)
+            desc_written <= desc_word;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            desc_bypass <= 1'b0;
+        else
+            desc_bypass <= desc_collide;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -950,15 +991,29 @@ module refactor (
     // ------------------------------------------------------------------
     // Product queues and the adder
 
-    always @(posedge clk)
-        if (push)
-            queue[{push_ctx, queue_tail[push_ctx]}] <= push_value;
+    // One memory per context keeps each small enough for LUT RAM, because
+    // a block RAM output is too slow for the adder's alignment stage. A
+    // context never pushes to its own head, since its credits bound the
+    // queue and the products in flight together.
+    wire [32*CONTEXTS-1:0] queue_words;
+
+    genvar q;
+    generate
+        for (q = 0; q < CONTEXTS; q = q + 1) begin : product
+            mem_sdp #(.WIDTH(32), .DEPTH(1 << QUEUE_BITS), .AW(QUEUE_BITS)) queue (
+                .clk (clk), .ce (1'b1),
+                .we (push && push_ctx == q), .waddr (queue_tail[q]), .wdata (push_value),
+                .re (select && select_ctx == q), .raddr (queue_head[q]), .rdata (queue_words[32*q +: 32])
+            );
+        end
+    endgenerate
+
+    assign staged_value = queue_words[32*staged_ctx +: 32] ^ SIGN;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             staged_valid <= 1'b0;
             staged_ctx   <= 2'd0;
-            staged_value <= 32'd0;
             for (t = 0; t < 3; t = t + 1) begin
                 tag_valid[t] <= 1'b0;
                 tag_const[t] <= 1'b0;
@@ -982,7 +1037,6 @@ module refactor (
         end else begin
             staged_valid <= select;
             staged_ctx   <= select_ctx;
-            staged_value <= queue[{select_ctx, queue_head[select_ctx]}] ^ SIGN;
             tag_valid[0] <= staged_valid || const_go;
             tag_const[0] <= const_go;
             tag_ctx[0]   <= staged_ctx;
