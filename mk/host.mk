@@ -4,6 +4,8 @@ HOST_SOURCES := rtl/host/host_bridge.v rtl/host/host_pins.v rtl/host/host_parser
                 rtl/host/host_response.v rtl/host/host_master.v
 CDC_SOURCES  := rtl/common/cdc_fifo.v rtl/common/cdc_handshake.v \
                 rtl/common/cdc_handshake_side.v rtl/common/cdc_sync2.v
+HOST_WRAP    := rtl/wrap/asic/mem_dist.v rtl/wrap/asic/mem_sdp_2clk.v
+HOST_WRAP_FPGA := rtl/wrap/fpga/mem_dist.v rtl/wrap/fpga/mem_sdp_2clk.v
 HOST_BUILD   := $(BUILD)/host
 HOST_SEEDS   ?= 1 2 3 4
 
@@ -12,9 +14,9 @@ lint: host-lint
 
 host-lint:
 	@echo "host: verilator lint of host_bridge"
-	verilator --lint-only -Wall -Irtl/host $(HOST_SOURCES) $(CDC_SOURCES) --top-module host_bridge
+	verilator --lint-only -Wall -Irtl/host $(HOST_SOURCES) $(CDC_SOURCES) $(HOST_WRAP) --top-module host_bridge
 	@echo "host: verilator lint of cdc_fifo and cdc_reset_sync"
-	verilator --lint-only -Wall $(CDC_SOURCES) --top-module cdc_fifo
+	verilator --lint-only -Wall $(CDC_SOURCES) rtl/wrap/asic/mem_sdp_2clk.v --top-module cdc_fifo
 	verilator --lint-only -Wall rtl/common/cdc_reset_sync.v
 
 # usb at 80 MHz and core at 67 MHz, a third above their rates
@@ -41,7 +43,7 @@ host-pads:
 	$(PYTHON) fpga/ooc/host/host_pads_lpf.py $(HOST_BUILD)/pads/host_pads.lpf
 	@echo "host: yosys synth_ecp5 with pads"
 	yosys -q -l $(HOST_BUILD)/pads/synth.log \
-	    -p "read_verilog -Irtl/host $(HOST_SOURCES) $(CDC_SOURCES) fpga/ooc/host/host_pads.v; \
+	    -p "read_verilog -Irtl/host $(HOST_SOURCES) $(CDC_SOURCES) $(HOST_WRAP_FPGA) fpga/ooc/host/host_pads.v; \
 	        synth_ecp5 -top host_pads -json $(HOST_BUILD)/pads/host_pads.json"
 	@echo "host: nextpnr-ecp5 with pads"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(HOST_BUILD)/pads/host_pads.json \
@@ -53,6 +55,6 @@ host-pads:
 # back-to-back response bytes leave at one per clock
 host-rate:
 	@mkdir -p $(HOST_BUILD)/rate
-	iverilog -g2012 -o $(HOST_BUILD)/rate/pins_rate.vvp tb/host/pins_rate_tb.v rtl/host/host_pins.v
+	iverilog -g2012 -o $(HOST_BUILD)/rate/pins_rate.vvp tb/host/pins_rate_tb.v rtl/host/host_pins.v rtl/wrap/asic/mem_dist.v
 	vvp -n $(HOST_BUILD)/rate/pins_rate.vvp | tee $(HOST_BUILD)/rate/run.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q "pins_rate: PASS" $(HOST_BUILD)/rate/run.log

@@ -14,17 +14,17 @@ lint: motor-lint
 motor-lint: rtl/gen/solver_params.vh
 	@echo "motor: verilator lint of motor_io with ASIC wrappers"
 	verilator --lint-only -Wall --timing -Irtl/gen --top-module motor_io $(MOTOR_RTL) $(MOTOR_CDC) \
-	    rtl/wrap/asic/osc_internal.v
+	    rtl/wrap/asic/osc_internal.v rtl/wrap/asic/mem_sdp_2clk.v
 	@echo "motor: verilator lint of motor_io with FPGA wrappers"
 	verilator --lint-only -Wall --timing -Irtl/gen --top-module motor_io $(MOTOR_RTL) $(MOTOR_CDC) \
-	    rtl/wrap/fpga/osc_internal.v $(sort $(wildcard rtl/wrap/fpga/sim/*.v))
+	    rtl/wrap/fpga/osc_internal.v rtl/wrap/fpga/mem_sdp_2clk.v $(sort $(wildcard rtl/wrap/fpga/sim/*.v))
 
 # core at 67 MHz, adc at 133 MHz and osc at 33.3 MHz, a third above their rates
 motor-ooc: rtl/gen/solver_params.vh
 	@mkdir -p $(MOTOR_BUILD)/ooc
 	@echo "motor: yosys synth_ecp5"
 	yosys -q -l $(MOTOR_BUILD)/ooc/synth.log \
-	    -p "read_verilog -Irtl/gen $(MOTOR_RTL) $(MOTOR_CDC) rtl/wrap/fpga/osc_internal.v; \
+	    -p "read_verilog -Irtl/gen $(MOTOR_RTL) $(MOTOR_CDC) rtl/wrap/fpga/osc_internal.v rtl/wrap/fpga/mem_sdp_2clk.v; \
 	        synth_ecp5 -top motor_io -nowidelut; stat; write_json $(MOTOR_BUILD)/ooc/motor_io.json"
 	@grep -A20 "=== motor_io ===" $(MOTOR_BUILD)/ooc/synth.log | grep -E "LUT4|CCU2C|TRELLIS_FF|DPR16X4|DP16KD|MULT18X18D|OSCG"
 	@for seed in $(MOTOR_SEEDS); do \

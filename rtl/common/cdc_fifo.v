@@ -15,7 +15,7 @@ module cdc_fifo #(
     input                   rd_clk,
     input                   rd_rst_n,
     output reg              rd_valid,
-    output reg [WIDTH-1:0]  rd_data,
+    output     [WIDTH-1:0]  rd_data,
     input                   rd_ready,
     output                  rd_up
 );
@@ -48,8 +48,6 @@ module cdc_fifo #(
         .b_up       (rd_up),
         .b_clear_ok (rd_clear_ok)
     );
-
-    reg [WIDTH-1:0] storage [0:DEPTH-1];
 
     // The exported gray pointers have no reset. They are cleared only while
     // the other side is down, so a pointer never jumps under a running
@@ -85,10 +83,6 @@ module cdc_fifo #(
             wr_gray <= bin2gray(wr_bin_next);
         end
 
-    always @(posedge wr_clk)
-        if (push)
-            storage[wr_bin[AW-1:0]] <= wr_data;
-
     // read side
     wire [AW:0] wr_gray_seen;
 
@@ -123,7 +117,15 @@ module cdc_fifo #(
         else if (rd_ready)
             rd_valid <= 1'b0;
 
-    always @(posedge rd_clk)
-        if (load)
-            rd_data <= storage[rd_bin[AW-1:0]];
+    // storage, written on wr_clk and read on rd_clk
+    mem_sdp_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH), .AW(AW)) storage (
+        .wclk  (wr_clk),
+        .we    (push),
+        .waddr (wr_bin[AW-1:0]),
+        .wdata (wr_data),
+        .rclk  (rd_clk),
+        .re    (load),
+        .raddr (rd_bin[AW-1:0]),
+        .rdata (rd_data)
+    );
 endmodule

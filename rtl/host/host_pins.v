@@ -65,7 +65,6 @@ module host_pins (
         end
 
     // receive buffer
-    reg [7:0] rx_mem [0:7];
     reg [2:0] rx_wptr;
     reg [2:0] rx_rptr;
     reg [3:0] rx_count;
@@ -76,9 +75,15 @@ module host_pins (
     // and the byte at the next edge may all still arrive.
     wire rx_room = (rx_count <= 4'd5);
 
-    always @(posedge clk)
-        if (taken_q)
-            rx_mem[rx_wptr] <= data_in_q;
+    mem_dist #(.WIDTH(8), .DEPTH(8), .AW(3)) rx_buffer (
+        .clk   (clk),
+        .ce    (1'b1),
+        .we    (taken_q),
+        .waddr (rx_wptr),
+        .wdata (data_in_q),
+        .raddr (rx_rptr),
+        .rdata (rx_data)
+    );
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -94,10 +99,8 @@ module host_pins (
         end
 
     assign rx_valid = (rx_count != 4'd0);
-    assign rx_data  = rx_mem[rx_rptr];
 
     // transmit buffer, its head mirrored in usb_data_out
-    reg [8:0] tx_mem [0:3];
     reg [1:0] tx_wptr;
     reg [1:0] tx_rptr;
     reg [2:0] tx_count;
@@ -123,14 +126,33 @@ module host_pins (
     wire [2:0] tx_left  = tx_count - {2'd0, took};
     wire [2:0] tx_next  = tx_left + {2'd0, tx_push};
     wire [1:0] tx_rnext = tx_rptr + {1'b0, took};
-    wire       head_flush = tx_mem[tx_rptr][8];
+    wire       head_flush;
+    wire [7:0] next_byte;
 
     // room for the staged byte and one more
     assign tx_ready = (tx_count + {2'd0, stage_valid} < 3'd4);
 
-    always @(posedge clk)
-        if (tx_push)
-            tx_mem[tx_wptr] <= stage_word;
+    // The byte is read at the next slot and its flush mark at the present
+    // one, so the two are kept apart.
+    mem_dist #(.WIDTH(8), .DEPTH(4), .AW(2)) tx_bytes (
+        .clk   (clk),
+        .ce    (1'b1),
+        .we    (tx_push),
+        .waddr (tx_wptr),
+        .wdata (stage_word[7:0]),
+        .raddr (tx_rnext),
+        .rdata (next_byte)
+    );
+
+    mem_dist #(.WIDTH(1), .DEPTH(4), .AW(2)) tx_flushes (
+        .clk   (clk),
+        .ce    (1'b1),
+        .we    (tx_push),
+        .waddr (tx_wptr),
+        .wdata (stage_word[8]),
+        .raddr (tx_rptr),
+        .rdata (head_flush)
+    );
 
     // Every pad register has the same reset and no enable, because the
     // I/O logic of a pin pair shares them.
@@ -140,7 +162,7 @@ module host_pins (
         else if (tx_left == 3'd0)
             usb_data_out <= stage_word[7:0];
         else
-            usb_data_out <= tx_mem[tx_rnext][7:0];
+            usb_data_out <= next_byte;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin

@@ -30,8 +30,6 @@ module host_response (
     /* verilator lint_on UNUSEDPARAM */
 
     // frame queue
-    reg [1:0] queue_kind  [0:3];
-    reg [7:0] queue_count [0:3];
     reg [3:0] queue_lost;
     reg [1:0] queue_wptr;
     reg [1:0] queue_rptr;
@@ -42,11 +40,18 @@ module host_response (
 
     wire queue_push = frame_valid && frame_ready;
 
-    always @(posedge clk)
-        if (queue_push) begin
-            queue_kind[queue_wptr]  <= frame_kind;
-            queue_count[queue_wptr] <= frame_count;
-        end
+    wire [1:0] head_kind;
+    wire [7:0] head_count;
+
+    mem_dist #(.WIDTH(10), .DEPTH(4), .AW(2)) frame_queue (
+        .clk   (clk),
+        .ce    (1'b1),
+        .we    (queue_push),
+        .waddr (queue_wptr),
+        .wdata ({frame_kind, frame_count}),
+        .raddr (queue_rptr),
+        .rdata ({head_kind, head_count})
+    );
 
     // Every frame queued while the link drops is lost, even after it returns.
     integer i;
@@ -70,8 +75,6 @@ module host_response (
         end
 
     wire       head_valid = (queue_level != 3'd0);
-    wire [1:0] head_kind  = queue_kind[queue_rptr];
-    wire [7:0] head_count = queue_count[queue_rptr];
     wire       head_lost  = queue_lost[queue_rptr] || !link_up;
 
     // byte sequencer
