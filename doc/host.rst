@@ -324,8 +324,15 @@ synchronizer.
 Resources
 ---------
 
-Out of context, yosys maps the bridge to 611 LUT4, 23 CCU2C, 26 TRELLIS_DPR16X4
-and 438 flip-flops, which nextpnr packs as 831 logic cells, within the
-specification's 1,000 LUTs. The bridge uses no block RAM. The FIFO storage is
-a register array, which is flops in the ASIC and LUT RAM on the FPGA. It is not
-a memory macro and does not go through the memory wrappers.
+Out of context, yosys maps the bridge to 578 LUT4, 23 CCU2C, 25 TRELLIS_DPR16X4
+and 452 flip-flops, which nextpnr packs as 792 logic cells, within the
+specification's 1,000 LUTs. The bridge uses no block RAM.
+
+Every buffer goes through a memory wrapper. The FIFO storage is a
+``mem_sdp_2clk`` without an output register, because the FIFO loads
+``rd_data`` on the read clock. The receive buffer, the transmit buffer and
+the response builder's frame queue are read in the cycle they are addressed,
+so they are ``mem_dist``. The transmit buffer keeps its bytes and its flush
+marks in two memories, because the byte is read at the next slot and the
+mark at the present one. On the FPGA every buffer is LUT RAM, except the four
+flush marks, which yosys maps to flops.

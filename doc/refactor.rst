@@ -366,29 +366,52 @@ is given beside it, from the same tools and the same arithmetic units.
 ==========================================  ========  =========  ========
 Resource                                    Budget    One chain  Contexts
 ==========================================  ========  =========  ========
-LUT4                                                  2,956      4,419
-CCU2C                                                 294        354
-LUT4, two per carry cell                    5,500     3,544      5,127
+LUT4                                                  2,956      4,560
+CCU2C                                                 294        351
+LUT4, two per carry cell                    5,500     3,544      5,262
 LUT RAM (DPR16X4)                                     8          99
-LUT4, two per carry cell and LUT RAM block  5,500     3,560      5,325
-logic cells in nextpnr                                3,754      5,959
-flip-flops                                            2,086      2,455
+LUT4, two per carry cell and LUT RAM block  5,500     3,560      5,460
+logic cells in nextpnr                                3,754      6,090
+flip-flops                                            2,086      2,827
 MULT18X18D                                  24        8          8
 block RAM                                   6         25         25
 ==========================================  ========  =========  ========
 
-The LUT RAM holds the product queues (64 DPR16X4 for four queues of 32
-words), the entry queue (18) and the gather descriptors (17), and each block
-takes two LUT sites. The logic cells that nextpnr reports also count the
-feed-through cells of its packing, so that figure is above the synthesis
-count for both engines and above 5,500 for the engine with contexts.
+Every memory of the engine is a ``mem_sdp`` wrapper, which is a
+register-file or SRAM macro in the ASIC build. On the FPGA the product
+queues, the entry queue and the gather descriptors map to LUT RAM and the
+tables to block RAM.
 
-==========  ==============================  ==============================
+=====================  ========  ==================================  =======
+Memory                 Size      Read                                DPR16X4
+=====================  ========  ==================================  =======
+product queue, each    32 x 32   at the pick, into the adder input   16
+of four contexts
+entry queue            16 x 71   at the next head, a cycle ahead     18
+gather descriptors     8 x 66    at the next head, a cycle ahead     17
+=====================  ========  ==================================  =======
+
+The entry queue and the descriptors are read at the address that their head
+pointer takes next. A word written to that address in the same cycle is taken
+from a bypass register instead, because the macro leaves such a read
+undefined. The head then equals the stored word in every cycle, stale words
+of an empty queue included, which matters because the product pick reads
+the head's column while the queue is empty. The product queues are one
+memory per context, because a single 128-word queue maps to a block RAM
+whose 5 ns clock-to-output leaves too little of the cycle for the adder's
+alignment stage (63 and 66 MHz on seeds 1 and 2). The output registers and
+the bypass registers are the 372 flip-flops the wrappers added.
+
+Each LUT RAM block takes two LUT sites. The logic cells that nextpnr reports
+also count the feed-through cells of its packing, so that figure is above the
+synthesis count for both engines and above 5,500 for the engine with contexts.
+
+==========  ==============================  ==================================
 Seed        Fmax after routing              Limit
-==========  ==============================  ==============================
-1           67.2 MHz                        rounding of ``fp_recip``
-2           67.5 MHz                        rounding of ``fp_recip``
-==========  ==============================  ==============================
+==========  ==============================  ==================================
+1           67.0 MHz                        rounding of the second ``fp_mul``
+2           68.3 MHz                        alignment in ``fp_add``
+==========  ==============================  ==================================
 
 The product pick uses the hold test of the queue head from the cycle
 before, because taking it in the same cycle put the queue head, the hold
@@ -483,6 +506,8 @@ clashes reached a product, and the port B check caught it. The small case
 never fills a product queue of 32, so the credit check is tested on a copy
 with queues of four products, which must pass, and on the same copy without
 the credit check, which must fail. It did, with wrong words and no ``done``.
+Two more drop the bypass register of the entry queue and of the
+descriptors, and each gave wrong words and no ``done`` in the small case.
 A planted fault that took the last entry of a sum from every entry other than
 a mark entry passed, and it is equivalent, because only gather and scale
 entries belong to a sum. The reciprocal check caught a copy whose sticky bit
@@ -495,7 +520,7 @@ malformed schedules that ``refprog.py`` must refuse in CI, in about 300 s.
 The full case and the exhaustive reciprocal runs are outside CI.
 
 The engine's own tables (row order, list range, entry list, row and pivot
-buffers) carry no ECC. An upset there gives a wrong factor without an event.
+buffers) and its queues carry no ECC. An upset there gives a wrong factor without an event.
 
 Refactorization control in the solver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

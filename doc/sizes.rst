@@ -67,7 +67,7 @@ hierarchical synthesis of ``make vec-synth`` (yosys ``synth_ecp5
 ``-nowidelut``. The lanes and the crossbar are from ``runs/lane-size.md``
 (commit 2cb3002), the slices from ``runs/vector-engine.md`` (baeaf08), the
 sequencer from its connection to the refactorization engine (5f2e588), the
-engine from ``runs/refactor-speed.md`` (ad73e66), the CPU complex, MAC and
+engine from its memories in the wrappers (90f01ad), the CPU complex, MAC and
 trace from their fixes (ca710d6), and the period control and host bridge
 from commit 2ee8c8e.
 
@@ -83,21 +83,23 @@ Sequencer                           3,500     4,000   4,100 (3,102 LUT4 and
                                                       499 CCU2C, with the
                                                       rho decision and swap)
 Period control                      in seq.           769
-Refactorization engine              5,000     5,500   5,127, and 99 LUT RAM
+Refactorization engine              5,000     5,500   5,262, and 99 LUT RAM
                                                       blocks
 CPU complex with motor I/O          4,500     5,000   4,903
 Ethernet MAC                        2,500     2,750   2,350
 HyperRAM controller and trace       4,000     4,400   2,308
 Host bridge and register bus        1,000     1,100   639 for the bridge
-Whole design                        44,500    54,000  70,731 packed, every
+Whole design                        44,500    54,000  71,403 packed, every
                                                       unit in
 ==================================  ========  ======  =======================
 
 The whole-design figure is nextpnr's TRELLIS_COMB count after packing
-(``make pack``, in CI) at commit c964349, 84% of the device's 83,640, with
-every unit in, the refactorization engine's speed-up included. It was 68,851
-at commit 0da549d before the speed-up and 70,506 at commit 3e4d99d. Run 5 placed 69,573 without the
-engine (``runs/pnr-5.md``).
+(``make pack``, in CI) at commit 38bdee9, 85% of the device's 83,640, with
+every unit in and every memory in the wrappers. It was 68,851 at commit
+0da549d before the refactorization engine's speed-up, and 70,731 at commit
+c964349 before the engine's queues, the clock-crossing FIFOs and the host
+buffers went through the wrappers. Run 5 placed 69,573 without the engine
+(``runs/pnr-5.md``).
 
 The solve lanes with the crossbar are 19,887 against 17,000, or about 17,615
 when the eight lanes and the crossbar are synthesized flat as the whole

@@ -1640,10 +1640,10 @@ Lines                                Count  Reason
 ``rv32_core.v`` 488, 489,            14     ``default`` arms of state machines whose state register
 ``host_master.v`` 70, 164, 165,             never holds an unused code
 ``host_parser.v`` 138, 139,
-``host_pins.v`` 211, 212,
-``host_response.v`` 128,
+``host_pins.v`` 249, 250,
+``host_response.v`` 131,
 ``period_ctl.v`` 533, 534,
-``refactor.v`` 1281, 1282
+``refactor.v`` 1335, 1336
 ``trace_hram.v`` 167 to 170, 371,    9      read data framed half a clock late, a read error on a
 380, 391 to 393                             wrong RWDS pattern, and a burst that the memory does not
                                             return. The HyperRAM model always returns aligned,
@@ -1654,12 +1654,12 @@ Lines                                Count  Reason
                                             periodic rho cases drive the period path without
                                             meeting them
 ``host_master.v`` 98, 99,            3      the link dropping while a write frame waits for its next
-``host_response.v`` 225                     word, and trace readout through the host port, which the
+``host_response.v`` 228                     word, and trace readout through the host port, which the
                                             top-level testbench does not read
 ``sequencer.v`` 248, 249             2      host reads of ``ADAPT`` and ``RHO_RANGE``. The benches
                                             write both registers and never read them back
-``refactor.v`` 1366, 1367            2      host read of ``REF_CYCLES``, which no bench makes
-``refactor.v`` 632,                  2      the count of corrected events saturating, at 15 in the
+``refactor.v`` 1420, 1421            2      host read of ``REF_CYCLES``, which no bench makes
+``refactor.v`` 638,                  2      the count of corrected events saturating, at 15 in the
 ``factor_store.v`` 303                      engine and at 7 in a store. The engine adds up to three
                                             events a cycle and a store two, and the count drains by
                                             one a cycle, so corrected words must be read back to

@@ -59,8 +59,10 @@ def test_factor_against_another_rho_fails(small_case):
     ("readback", "h2_data <= {6'd0, order_rdata[20:11], 5'd0, order_rdata[10:0]};",
      "h2_data <= {6'd0, order_rdata[20:11], 6'd0, order_rdata[9:0]};"),
     ("decode", "wire host_bad     = (!host_addr[15] && host_addr[14]) ||", "wire host_bad     = 1'b0 &&"),
+    ("front-bypass", "            front_bypass <= front_collide;", "            front_bypass <= 1'b0;"),
+    ("desc-bypass", "            desc_bypass <= desc_collide;", "            desc_bypass <= 1'b0;"),
 ], ids=["sign", "gather-hazard", "dinv-hazard", "l-interlock", "write-collision", "forward", "walked", "busy",
-        "readback", "decode"])
+        "readback", "decode", "front-bypass", "desc-bypass"])
 def test_planted_engine_faults_are_caught(small_case, name, old, new):
     source = os.path.join(ROOT, "rtl", "solver", "refactor.v")
     with open(source) as handle:

@@ -128,9 +128,9 @@ run records.
 | Netlist smoke test | passes | passes on `small_n2m1h4`, 1,057 checks and every result word the same as the model's, with the block RAM model's output register in | `a1fc109`, `make tb-netlist` |
 | Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace, 51 MAC (`b3bdddf`), 45 CPU faults outside CI | `tests/mutations.tsv` |
 | CI on a clean clone with an empty HOME | under 20 minutes | passed in 921 s, and in 846 to 1,003 s on the commits before it (`.ci/run` at raised priority on a machine shared with other builds); an earlier run failed when the shared disk filled | `16da3fe` |
-| Logic | 54,000 LUT4 for the whole design | 70,731 logic cells packed with every unit in (84%); run 5 placed 69,573 without the engine | `c964349` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
-| Block RAMs | 146 estimated | 204 of 208 packed | `c964349`, `doc/sizes.rst` |
-| Multipliers | 92 | 76 packed | `c964349`, `doc/sizes.rst` |
+| Logic | 54,000 LUT4 for the whole design | 71,403 logic cells packed with every unit in (85%); run 5 placed 69,573 without the engine | `38bdee9` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
+| Block RAMs | 146 estimated | 204 of 208 packed | `38bdee9`, `doc/sizes.rst` |
+| Multipliers | 92 | 76 packed | `38bdee9`, `doc/sizes.rst` |
 | Full-size place and route | every clock met, hold too, on the committed seed and one of three others | not met: run 4 stalled near 12,300 overused wires at 74%, run 5 near 37,000 at 83%; core 29 to 41 MHz after placement | `4594d1c`, `4ee434a`, `runs/pnr-4.md`, `runs/pnr-5.md` |
 | Place and route without the solver | every other clock met, crossings within bounds, kill path routed | every clock met on four seeds (usb 74.60 to 88.45 MHz against 60, core 61.60 to 65.75 against 50, hram 108.59 to 124.53 against 100), every crossing within its bound, fault pins to PWM pads 11.0 to 12.4 ns routed; solver replaced by a stand-in, device 13% full | `bf1b0ff`, `make pnr-standin`, `runs/pnr-6.md` |
 | Pins | every port with its pin and I/O standard | 80 of 80, banks and clock pins checked | `make pins-check` in CI |
@@ -159,9 +159,9 @@ Each item is open, with its reason.
    LUT4 equivalents in hierarchical synthesis against 13,600, after two
    size passes (`runs/vector-engine.md`), and the lanes with the crossbar
    19,887 (17,615 synthesized flat) against 17,000
-   (`runs/lane-size.md`). With every unit in, the design packs to 70,731
-   logic cells (84%) at `c964349`, 16,731 (31%) above the 54,000 budget
-   and 26,231 above the 44,500 estimate. See `doc/sizes.rst`.
+   (`runs/lane-size.md`). With every unit in, the design packs to 71,403
+   logic cells (85%) at `38bdee9`, 17,403 (32%) above the 54,000 budget
+   and 26,903 above the 44,500 estimate. See `doc/sizes.rst`.
 3. **Refactorization control, meeting cases at short size only.** A rho
    change inside the periodic loop is compared with the model's closed
    loop at short size (`make tb-period-rho`) and at full size over 10
@@ -190,8 +190,8 @@ Each item is open, with its reason.
    column labels in the entry list (about 10 more block RAMs), a port B
    address per lane and a second adder. The engine uses 25 block RAMs
    against 6, for an index of every entry's address, so the design needs
-   204 of 208 block RAMs. Out of context nextpnr counts 5,959 logic cells
-   for it against its 5,500 budget, which synthesis meets (5,127 LUT4
+   204 of 208 block RAMs. Out of context nextpnr counts 6,090 logic cells
+   for it against its 5,500 budget, which synthesis meets (5,262 LUT4
    equivalents plus 99 LUT RAM blocks). `doc/refactor.rst`.
 5. **Termination test unsound at high rho.** The tracked dual norm can read
    below the exact dual residual by a drift that grows with rho and reaches
