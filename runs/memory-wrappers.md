@@ -113,5 +113,13 @@ Passed: `make lint`, `wrap-equiv`, `tb-short`, `tb-compare-wrappers`,
 `tb-icarus`, `tb-refactor-ctl`, `tb-refctl`, `host-rate`, `host-pads`,
 `mac-test-ci`, `iotest-short`, the engine bench on the small and full
 cases, `tests/test_refactor.py` (24 tests, with two new planted faults that
-drop the bypass registers) and the reciprocal run of `refactor-recip`.
-`make coverage`, `tb-full` and the full-size place and route were not run.
+drop the bypass registers) and the reciprocal run of `refactor-recip`. The
+logs of `tb-short` and `tb-faults` are the same as before, line for line,
+apart from the simulator's run time.
+
+`make coverage` failed, because this machine has no `riscv64-unknown-elf-gcc`
+for the CPU programs and the firmware. Every other bench passed, and the
+merge gave 4,919 of 4,990 lines (98.6%). Every new line of `refactor.v`,
+`cdc_fifo.v`, `host_pins.v` and `host_response.v` is reached, and the lines
+not reached in those files are the ones `doc/verification.rst` lists.
+`tb-full` and the full-size place and route were not run.
