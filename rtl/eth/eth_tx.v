@@ -293,7 +293,9 @@ module eth_tx (
                     index      <= 11'd0;
                     word_addr  <= read_pos[9:0] + 10'd1;
 
-                    // PAUSE frames go first and ignore a received PAUSE
+                    // PAUSE frames go first and ignore a received PAUSE. The
+                    // refresh test is registered from the count before this
+                    // frame, so it is cleared with the count to avoid a repeat.
                     if (go_pause) begin
                         state         <= PREAMBLE;
                         sending_pause <= 1'b1;
@@ -301,6 +303,7 @@ module eth_tx (
                                           xoff_last ? quanta : 16'd0};
                         pause_pending <= 1'b0;
                         refresh       <= 16'd0;
+                        refresh_due   <= 1'b0;
                         body_end      <= MIN_BODY - 11'd2;
                     end else if (go_frame && link) begin
                         state         <= PREAMBLE;
