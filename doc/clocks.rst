@@ -86,15 +86,18 @@ forcing the ``rst_in_n`` input of its synchronizer (``u_rst_<domain>``) low.
 
 Every crossing follows three rules when one of its sides resets:
 
-1. Both sides reset. Each side passes its reset to the other through a
-   reset synchronizer clocked by the other side, so the two pointers of a FIFO or
-   the two halves of a handshake clear together.
+1. Both sides go down, each on its own clock. A reset handshake
+   (``cdc_handshake``) passes each side's reset to the other through two-flop
+   synchronizers. The side that is not in reset drops its ready flag on its
+   own clock edge and clears its FIFO pointers only while the other side is
+   known to be down, so its logic never sees the crossing change between its
+   clock edges.
 2. Data in flight is discarded. Where the protocol carries a marker, the loss
    is marked: a loss packet in the trace, the dropped-frame counter in the MAC,
    the ``RESET`` status or no response at the host port.
 3. No port accepts a transfer while the logic behind it is in reset. Each side
-   holds its ready low until its own reset and its copy of the other side's
-   reset have both been released.
+   holds its ready low until both sides are out of reset and the handshake
+   has completed.
 
 A reset shorter than a crossing's synchronizers must still reach the other
 side. The MAC's core side therefore takes the eth_rx and eth_tx resets

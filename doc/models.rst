@@ -78,12 +78,12 @@ Rules for the trace path
 
 The architecture leaves these choices open. They are fixed here.
 
-1. A reset of a domain asserts the crossing reset of both ends of each of its
-   crossings at once (asynchronous assertion), so both pointers clear
-   together. Each end leaves the crossing reset through its own synchronizer
-   once neither domain is in reset, then raises a ready flag toward the other
-   end. An end accepts or offers transfers only after it has seen the other
-   end's ready flag.
+1. A reset of a domain takes both ends of each of its crossings down. The
+   end in the other domain goes down on its own clock once it has seen the
+   reset, and each end clears its pointers only while the other end is down.
+   Both ends come up again once neither domain is in reset, each raising a
+   ready flag toward the other end. An end accepts or offers transfers only
+   after it has seen the other end's ready flag.
 2. Every crossing reset sets a loss flag at the reader end, whether or not
    the FIFO held data. The hram end of the write FIFO then writes a loss
    marker into the ring ahead of any new burst. The usb end sends a loss
@@ -110,7 +110,11 @@ What the trace model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bursts move whole, so words of one burst that stream through a FIFO while a
-reset cuts it are not modelled. The RTL must abandon a cut burst whole
+reset cuts it are not modelled. The model takes both ends of a crossing down
+in the step in which the reset asserts. In the RTL the far end goes on for a
+few of its own cycles and can still move a burst in or out of the FIFO. The end in reset does nothing in those cycles and keeps
+its pointers and the FIFO memory, so such a move is the same as one that the
+model makes just before the reset. The RTL must abandon a cut burst whole
 (rule 6). Rates, register traffic on the host port, timestamps, packet
 contents and the gray-pointer latency are left out, and synchronizer delay
 appears only as an arbitrary interleaving of the two ends. Only one reset

@@ -15,7 +15,7 @@ Module              Domain  Content
 ``trace_packer``    core    holding registers, triggers, throttle, packet and
                             burst assembly
 ``trace_fifo``      two     burst FIFO, eight slots in block RAM, slot
-                            pointers in gray code, crossing reset and handshake
+                            pointers in gray code, reset handshake
 ``trace_hram``      hram    HyperRAM start-up, ring pointers, burst writes and
                             reads, loss markers of the hram end
 ``trace_readout``   usb     byte stream to the host bridge, loss marker of the
@@ -442,13 +442,21 @@ so it never limits the bridge. Reading a full ring at 40 MB/s takes 210 ms.
 Resets
 ------
 
-Each FIFO resets both of its ends when either domain resets. The reset
-request of both ends is the AND of the two domain resets, and each end
-releases it through a ``cdc_reset_sync`` on its own clock, so the slot
-pointers of both ends clear together. A ``cdc_handshake`` then raises
-``up`` on each end only after the other end is out of reset, and no end moves
-data until its ``up`` is high. Every FIFO reset sets the loss flag of the
-reading end.
+Each FIFO end is reset by its own domain only. A ``cdc_handshake`` between
+the ends takes the other end down when either domain resets: that end sees
+the reset through two-flop synchronizers and drops ``up`` on its own clock
+edge, so the logic behind it never sees the crossing change between its
+clock edges. Each end clears its slot pointer and its copy of the other
+end's pointer only while the other end is known to be down, like
+``cdc_fifo``. ``up`` rises on each end only after both ends are out of reset
+and the handshake has completed, and no end moves data while its ``up`` is
+low. The reading end sets its loss flag whenever its ``up`` is low, so every
+FIFO reset sets it.
+
+An end that is not in reset goes on for two or three of its own cycles after
+the other domain's reset asserts. It can finish reading a committed burst in
+that time, because the block RAM and the pointers of the end in reset keep
+their values until the handshake clears them.
 
 =======  ======================================================================
 Domain   Effect of its reset alone
@@ -477,16 +485,14 @@ From              To       Bound (ns)  Synchronizer and signals
 core              hram     10.0        write FIFO slot pointer (4-bit gray, two
                                        flops), block RAM data read after the
                                        pointer, handshake hold and ack (two
-                                       flops), reset request (reset sync),
-                                       ``CTRL.READOUT`` (two flops)
+                                       flops), ``CTRL.READOUT`` (two flops)
 hram              core     10.0        write FIFO read pointer (4-bit gray),
-                                       handshake, reset request (reset sync),
-                                       memory ready (two flops)
+                                       handshake, memory ready (two flops)
 hram              usb      10.0        read FIFO slot pointer (4-bit gray),
                                        block RAM data read after the pointer,
-                                       handshake, reset request (reset sync)
+                                       handshake
 usb               hram     10.0        read FIFO read pointer (4-bit gray),
-                                       handshake, reset request (reset sync)
+                                       handshake
 core              usb      16.6        ``CTRL.READOUT`` (two flops)
 hram              hram90   2.5         ``ck_enable`` and ``ck_disable`` into the
                                        top level's clock cells (phase-related,
@@ -506,8 +512,8 @@ or more packets lost while no burst can be opened.
 =====  ==========================================================================
 Rule   How the RTL follows it
 =====  ==========================================================================
-1      ``trace_fifo`` asserts the reset of both ends asynchronously, releases each
-       on its own clock and opens through ``cdc_handshake``
+1      each ``trace_fifo`` end is reset by its own domain, and ``cdc_handshake``
+       takes the other end down on its own clock and opens both again
 2      the FIFO reset sets the reading end's loss flag (``rd_loss``), which makes
        the hram end write a marker burst and the usb end send a marker frame
 3      a packet that finds no free slot, no credit or the FIFO not up is lost and

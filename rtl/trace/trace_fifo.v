@@ -40,42 +40,25 @@ module trace_fifo #(
         end
     endfunction
 
-    // A reset of either domain resets both ends at once. Each end leaves
-    // the crossing reset on its own clock.
-    wire both_rst_n = wr_rst_n & rd_rst_n;
-    wire wr_xrst_n;
-    wire rd_xrst_n;
-
-    cdc_reset_sync u_wr_xrst (
-        .clk       (wr_clk),
-        .rst_in_n  (both_rst_n),
-        .rst_out_n (wr_xrst_n)
-    );
-
-    cdc_reset_sync u_rd_xrst (
-        .clk       (rd_clk),
-        .rst_in_n  (both_rst_n),
-        .rst_out_n (rd_xrst_n)
-    );
-
-    // ready flags between the ends
+    // Each end is reset by its own domain alone. The handshake takes the
+    // other end down on that end's clock, and the slot pointers clear only
+    // while the other end is known to be down, so a running end never sees
+    // its pointers or its up flag change between its own clock edges.
     wire wr_clear_ok;
     wire rd_clear_ok;
 
     cdc_handshake u_handshake (
         .a_clk      (wr_clk),
-        .a_rst_n    (wr_xrst_n),
+        .a_rst_n    (wr_rst_n),
         .a_up       (wr_up),
         .a_clear_ok (wr_clear_ok),
         .b_clk      (rd_clk),
-        .b_rst_n    (rd_xrst_n),
+        .b_rst_n    (rd_rst_n),
         .b_up       (rd_up),
         .b_clear_ok (rd_clear_ok)
     );
 
-    wire unused = &{1'b0, wr_clear_ok, rd_clear_ok};
-
-    // slot pointers
+    // slot pointers, without a reset
     reg  [PW-1:0] wr_bin;
     reg  [PW-1:0] wr_gray;
     reg  [PW-1:0] rd_bin;
@@ -86,8 +69,8 @@ module trace_fifo #(
 
     cdc_sync2 #(.WIDTH(PW)) u_rd_ptr_sync (
         .clk   (wr_clk),
-        .rst_n (wr_xrst_n),
-        .clear (1'b0),
+        .rst_n (wr_rst_n),
+        .clear (!wr_up),
         .d     (rd_gray),
         .q     (rd_gray_seen)
     );
@@ -96,8 +79,8 @@ module trace_fifo #(
 
     assign wr_room = wr_up && !wr_level[PW-1];
 
-    always @(posedge wr_clk or negedge wr_xrst_n)
-        if (!wr_xrst_n) begin
+    always @(posedge wr_clk)
+        if (wr_clear_ok) begin
             wr_bin  <= {PW{1'b0}};
             wr_gray <= {PW{1'b0}};
         end else if (wr_commit && wr_room) begin
@@ -110,16 +93,16 @@ module trace_fifo #(
 
     cdc_sync2 #(.WIDTH(PW)) u_wr_ptr_sync (
         .clk   (rd_clk),
-        .rst_n (rd_xrst_n),
-        .clear (1'b0),
+        .rst_n (rd_rst_n),
+        .clear (!rd_up),
         .d     (wr_gray),
         .q     (wr_gray_seen)
     );
 
     assign rd_avail = rd_up && (wr_gray_seen != rd_gray);
 
-    always @(posedge rd_clk or negedge rd_xrst_n)
-        if (!rd_xrst_n) begin
+    always @(posedge rd_clk)
+        if (rd_clear_ok) begin
             rd_bin  <= {PW{1'b0}};
             rd_gray <= {PW{1'b0}};
         end else if (rd_release && rd_avail) begin
@@ -127,9 +110,11 @@ module trace_fifo #(
             rd_gray <= bin2gray(rd_bin + 1'b1);
         end
 
-    // set the loss flag on every crossing reset, data or not
-    always @(posedge rd_clk or negedge rd_xrst_n)
-        if (!rd_xrst_n)
+    // Set the loss flag while the crossing is down, data or not. rd_up is
+    // low through this end's own reset and for the whole handshake after
+    // it, so the flag needs no reset of its own.
+    always @(posedge rd_clk)
+        if (!rd_up)
             rd_loss <= 1'b1;
         else if (rd_loss_clear)
             rd_loss <= 1'b0;
