@@ -226,7 +226,9 @@ Origin  Where             Carried in             Count
 
 A packet lost behind a held one of the same source is newer than the held
 one, so the held packet is written first and the marker comes before the next
-packet of that source. A marker of origin 4 with a count of 1 follows a frame
+packet of that source. That loss is counted only by a marker written after
+the held packet, never by one written ahead of it, so each marker counts the
+packets lost before the packet that follows it. A marker of origin 4 with a count of 1 follows a frame
 whose first byte had already gone out when the hram domain reset. That frame
 was completed with zero bytes, and you must discard it whole.
 

@@ -139,6 +139,7 @@ module trace_packer (
     reg [23:0] post_left;
     reg [23:0] loss_count;
     reg [8:0]  loss_inc;
+    reg [25:0] release_inc;
 
     // packet being emitted
     reg [31:0] emit_w0;
@@ -152,7 +153,7 @@ module trace_packer (
     reg [2:0]  emit_index;
     reg        emit_data;
 
-    assign loss_pending = (loss_count != 24'd0) || (loss_inc != 9'd0);
+    assign loss_pending = (loss_count != 24'd0) || (release_inc != 26'd0);
 
     // candidate packet, highest priority first
     reg        sel_valid;
@@ -167,8 +168,6 @@ module trace_packer (
     localparam [2:0] KIND_LOSS    = 3'd4;
 
     // A source that lost a packet gets a loss marker before its next one.
-    // A packet lost behind a held one is newer, so the held one goes first.
-    reg [2:0] lost_behind;
     reg [2:0] gap_next;
 
     wire data_valid = ev_full || bus_full || smp_full;
@@ -330,23 +329,51 @@ module trace_packer (
 
     wire [1:0] overruns = {1'b0, overrun_ev} + {1'b0, overrun_bus} + {1'b0, overrun_smp};
 
-    // gap bookkeeping per source
-    wire [2:0] taken   = {take_smp, take_bus, take_ev};
-    wire [2:0] overrun = {overrun_smp, overrun_bus, overrun_ev};
+    // A packet lost behind a held one is newer than the held one. Its loss
+    // is counted apart and released for a marker only when the held packet
+    // is taken, or when capture stops and the held packet is discarded.
+    reg [23:0] ev_behind;
+    reg [23:0] bus_behind;
+    reg [23:0] smp_behind;
+
+    wire        discard     = !capturing;
+    wire [23:0] ev_release  = (take_ev || discard) ? ev_behind : 24'd0;
+    wire [23:0] bus_release = (take_bus || discard) ? bus_behind : 24'd0;
+    wire [23:0] smp_release = (take_smp || discard) ? smp_behind : 24'd0;
+
+    function [23:0] behind_next(input [23:0] count, input clear, input lost);
+        if (clear)
+            behind_next = 24'd0;
+        else if (lost && count != 24'hFF_FFFF)
+            behind_next = count + 24'd1;
+        else
+            behind_next = count;
+    endfunction
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            lost_behind <= 3'd0;
-            gap_next    <= 3'd0;
+            ev_behind  <= 24'd0;
+            bus_behind <= 24'd0;
+            smp_behind <= 24'd0;
         end else begin
-            lost_behind <= (lost_behind & ~taken) | overrun;
-            if (take_loss)
-                gap_next <= 3'd0;
-            else if (open && !wr_up)
-                gap_next <= 3'b111;
-            else
-                gap_next <= gap_next | (taken & lost_behind) | (do_drop ? taken : 3'd0);
+            ev_behind  <= behind_next(ev_behind, take_ev || discard, overrun_ev);
+            bus_behind <= behind_next(bus_behind, take_bus || discard, overrun_bus);
+            smp_behind <= behind_next(smp_behind, take_smp || discard, overrun_smp);
         end
+
+    // gap bookkeeping per source
+    wire [2:0] taken    = {take_smp, take_bus, take_ev};
+    wire [2:0] released = {smp_release != 24'd0, bus_release != 24'd0, ev_release != 24'd0};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            gap_next <= 3'd0;
+        else if (take_loss)
+            gap_next <= 3'd0;
+        else if (open && !wr_up)
+            gap_next <= 3'b111;
+        else
+            gap_next <= gap_next | released | (do_drop ? taken : 3'd0);
 
     // holding registers
     always @(posedge clk or negedge rst_n)
@@ -452,20 +479,24 @@ module trace_packer (
     // commit with the header write, so the next open sees the new level
     assign wr_commit = (state == S_CLOSE) && !abandon;
 
-    // The losses of one cycle are summed first and added a cycle later. No
-    // marker decision can fall in that cycle, because a drop or an abandon
-    // closes the burst and a lost packet trails the one held.
-    wire [24:0] loss_add  = {1'b0, loss_count} + {16'd0, loss_inc};
-    wire [23:0] loss_next = loss_add[24] ? 24'hFF_FFFF : loss_add[23:0];
+    // The losses of one cycle are summed first and added a cycle later.
+    // Releases come with a take, which leaves at least one more cycle before
+    // the next pick, and a drop or an abandon closes the burst, so no marker
+    // is picked before its count is in.
+    wire [25:0] loss_add  = {2'b0, loss_count} + release_inc;
+    wire [23:0] loss_next = (loss_add[25:24] != 2'd0) ? 24'hFF_FFFF : loss_add[23:0];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            loss_inc   <= 9'd0;
-            loss_count <= 24'd0;
-            lost_count <= 32'd0;
+            loss_inc    <= 9'd0;
+            release_inc <= 26'd0;
+            loss_count  <= 24'd0;
+            lost_count  <= 32'd0;
         end else begin
             loss_inc   <= {7'd0, overruns} + {8'd0, do_drop} + (abandon ? {1'b0, burst_packets} : 9'd0);
             lost_count <= lost_count + {23'd0, loss_inc};
+            release_inc <= {25'd0, do_drop} + (abandon ? {18'd0, burst_packets} : 26'd0) +
+                           {2'd0, ev_release} + {2'd0, bus_release} + {2'd0, smp_release};
             // the marker takes the count so far, later losses stay pending
             if (take_loss)
                 loss_count <= loss_next - cand_w1[23:0];
