@@ -546,7 +546,17 @@ Code   Event        Data
 A FAULT or SWAP event that meets another event waits for the next free
 cycle, and a waiting FAULT goes before a waiting SWAP. The cycle of a SWAP
 event is therefore not always the swap cycle, but bit 2 and bits 31:16 tell
-where the swap took place.
+where the swap took place. A run that starts in the cycle that reports the
+RUN_END of the run before it gives its RUN_START one cycle later.
+
+Events often come in consecutive cycles. The longest such sequence has eight
+events: a waiting FAULT or SWAP, the last ITERATION or CONVERGED of a run, its
+RUN_END, the RUN_START of a run started at once, a FAULT and a SWAP that
+waited, and the RUN_END and RUN_START of a period-controller run that stopped
+at its deadline before its first iteration followed by another start. Each
+FAULT in it needs a double error of its own. Double errors read in many
+consecutive cycles give a FAULT in every free cycle, so their sequence has
+no bound.
 
 Ethernet MAC
 ------------

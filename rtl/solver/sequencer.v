@@ -440,6 +440,8 @@ module sequencer (
     wire [32:0] double_sum    = {1'b0, ecc_double_count} + {28'd0, double_events};
 
     reg         period_run, refused_start, running_q, fault_pending;
+    reg         start_pending;
+    reg  [31:0] start_data;
     reg         swap_pending;
     reg  [31:0] swap_data;
 
@@ -496,7 +498,7 @@ module sequencer (
     wire run_over = converged_now || step_only || stop_request || factor_fault || struct_fault ||
                     iterations + 16'd1 == max_iter;
 
-    wire event_valid_next = go || iteration_end || (running_q && !running);
+    wire event_valid_next = go || iteration_end || (running_q && !running) || start_pending;
 
     assign solve_converged  = !refused_start && converged;
     assign solve_iterations = refused_start ? 16'd0 : iterations;
@@ -529,6 +531,8 @@ module sequencer (
             running_q     <= 1'b0;
             solve_done    <= 1'b0;
             fault_pending <= 1'b0;
+            start_pending <= 1'b0;
+            start_data    <= 32'd0;
             swap_pending  <= 1'b0;
             swap_data     <= 32'd0;
             factor_valid  <= 1'b0;
@@ -684,6 +688,18 @@ module sequencer (
                 event_valid <= 1'b1;
                 event_code  <= EV_RUN_END;
                 event_data  <= status;
+            end
+
+            // A start in the cycle that reports the end of the previous run
+            // gives its RUN_START in the next cycle, which is free because the
+            // new run is in its first cycle.
+            start_pending <= go && running_q && !running;
+            if (go)
+                start_data <= {14'd0, period_go, period_cycle};
+            if (start_pending) begin
+                event_valid <= 1'b1;
+                event_code  <= EV_RUN_START;
+                event_data  <= start_data;
             end
 
             // A start of the period controller that finds the solver busy or
