@@ -98,10 +98,22 @@ readout is off the host port carries no trace frame at all, marker frames
 included. A marker frame that is due waits until the readout is turned on.
 
 Each source strobe is copied into a holding register of its own, with the low
-16 bits of ``cycle``. The packer takes the held packets in the order trigger,
-event, bus transfer, sample and writes them into the open burst of the write
-FIFO, one word per core cycle. A packet takes two cycles to pick and decide
-and then one cycle per word. A burst is opened when a packet or a loss marker
+16 bits of ``cycle``. Solver events pass through a queue of eight in front of
+their holding register, because the solver gives up to eight events in
+consecutive cycles (interface chapter, "Solver events"). The packer takes the
+held packets in the order trigger, event, bus transfer, sample and writes
+them into the open burst of the write FIFO, one word per core cycle. A packet
+takes two cycles to pick and decide and then one cycle per word, so an event
+takes 4 cycles, or 7 with a TIME packet ahead of it.
+
+A strobe that finds its holding register full is lost, and so is an event
+that finds the queue full as well. The solver's eight events therefore
+always find room, whatever the packer is writing when they come. An event is
+lost only when more than nine are waiting, which takes a long sequence of
+FAULT events. A bus transfer needs at least 5 cycles in the packer, and the
+register bus can complete one every 3 cycles, so transfers in quick
+succession can be lost behind a held one. Samples come once per control
+period. A burst is opened when a packet or a loss marker
 is waiting, the write FIFO has a free slot and the throttle has 512 bytes of
 credit. It is closed and committed when the next packet does not fit, when no
 packet has come for ``FLUSH_TIME`` core cycles, on ``CTRL.FLUSH``, and when

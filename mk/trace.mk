@@ -13,10 +13,11 @@ lint: trace-lint
 trace-lint:
 	@echo "trace: verilator lint with the FPGA wrappers"
 	verilator --lint-only -Wall --top-module trace_top $(TRACE_RTL_FILES) $(TRACE_CDC) \
-	    rtl/wrap/fpga/mem_sdp_2clk.v rtl/wrap/fpga/ddr_in.v rtl/wrap/fpga/sim/IDDRX1F.v
+	    rtl/wrap/fpga/mem_sdp_2clk.v rtl/wrap/fpga/mem_dist.v rtl/wrap/fpga/ddr_in.v \
+	    rtl/wrap/fpga/sim/IDDRX1F.v
 	@echo "trace: verilator lint with the ASIC wrappers"
 	verilator --lint-only -Wall --top-module trace_top $(TRACE_RTL_FILES) $(TRACE_CDC) \
-	    rtl/wrap/asic/mem_sdp_2clk.v rtl/wrap/asic/ddr_in.v
+	    rtl/wrap/asic/mem_sdp_2clk.v rtl/wrap/asic/mem_dist.v rtl/wrap/asic/ddr_in.v
 
 # hram at 133 MHz, core at 67 MHz and usb at 80 MHz, a third above their rates.
 # Out of context the RWDS pin has no pad, so its cell is the behavioural ddr_in.
@@ -26,7 +27,8 @@ trace-ooc:
 	    > $(TRACE_BUILD)/ooc/clocks.py
 	@echo "trace: yosys synth_ecp5"
 	yosys -q -l $(TRACE_BUILD)/ooc/synth.log \
-	    -p "read_verilog $(TRACE_RTL_FILES) $(TRACE_CDC) rtl/wrap/fpga/mem_sdp_2clk.v rtl/wrap/asic/ddr_in.v; \
+	    -p "read_verilog $(TRACE_RTL_FILES) $(TRACE_CDC) rtl/wrap/fpga/mem_sdp_2clk.v rtl/wrap/fpga/mem_dist.v \
+	        rtl/wrap/asic/ddr_in.v; \
 	        synth_ecp5 -nowidelut -top trace_top; stat; write_json $(TRACE_BUILD)/ooc/trace_top.json"
 	@for seed in $(TRACE_SEEDS); do \
 	    echo "trace: nextpnr-ecp5 seed $$seed"; \

@@ -5,11 +5,11 @@ TRACE_NAME      ?= trace
 TRACE_TB        := tb/trace/tb_trace.v tb/hyperram/hyperram_model.v
 TRACE_TB_DEPS   := $(TRACE_TB) tb/trace/tb_trace_cases.vh
 TRACE_CELLS     := rtl/common/cdc_reset_sync.v rtl/common/cdc_sync2.v rtl/common/cdc_handshake.v \
-                   rtl/common/cdc_handshake_side.v rtl/wrap/fpga/mem_sdp_2clk.v \
+                   rtl/common/cdc_handshake_side.v rtl/wrap/fpga/mem_sdp_2clk.v rtl/wrap/fpga/mem_dist.v \
                    rtl/wrap/fpga/ddr_in.v rtl/wrap/fpga/ddr_out.v \
                    rtl/wrap/fpga/sim/IDDRX1F.v rtl/wrap/fpga/sim/ODDRX1F.v
 TRACE_CELLS_ASIC := rtl/common/cdc_reset_sync.v rtl/common/cdc_sync2.v rtl/common/cdc_handshake.v \
-                   rtl/common/cdc_handshake_side.v rtl/wrap/asic/mem_sdp_2clk.v \
+                   rtl/common/cdc_handshake_side.v rtl/wrap/asic/mem_sdp_2clk.v rtl/wrap/asic/mem_dist.v \
                    rtl/wrap/asic/ddr_in.v rtl/wrap/asic/ddr_out.v
 TRACE_COMPARE   ?= basic reset_hram
 TRACE_VERILATOR  = verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \

@@ -322,8 +322,30 @@ module trace_packer (
     wire take_bus = take && cand_kind == KIND_BUS;
     wire take_smp = take && cand_kind == KIND_SAMPLE;
 
-    // a packet that finds its holding register full is lost
-    wire overrun_ev  = ev_in && ev_full && !take_ev;
+    // Events wait in a queue of eight behind their holding register,
+    // because the sequencer gives up to six in consecutive cycles and the
+    // packer takes one in four cycles at best.
+    localparam EVENT_SLOTS = 8;
+
+    reg  [2:0]  event_head;
+    reg  [2:0]  event_tail;
+    reg  [3:0]  event_queued;
+    wire [63:0] event_out;
+
+    wire event_empty = (event_queued == 4'd0);
+    wire event_full  = (event_queued == EVENT_SLOTS[3:0]);
+
+    // An event waits in the holding register with its loss count already
+    // released. Counts above 255 are never stored with an event, and the
+    // event is lost instead, so the queue's count field cannot wrap.
+    reg [23:0] ev_behind;
+
+    wire ev_pop    = take_ev && !event_empty;
+    wire ev_direct = ev_in && event_empty && (!ev_full || take_ev);
+    wire ev_push   = ev_in && !ev_direct && (!event_full || ev_pop) && ev_behind[23:8] == 16'd0;
+
+    // a packet that finds its holding register, or the event queue, full is lost
+    wire overrun_ev  = ev_in && !ev_direct && !ev_push;
     wire overrun_bus = bus_in && bus_full && !take_bus;
     wire overrun_smp = smp_in && smp_full && !take_smp;
 
@@ -331,13 +353,18 @@ module trace_packer (
 
     // A packet lost behind a held one is newer than the held one. Its loss
     // is counted apart and released for a marker only when the held packet
-    // is taken, or when capture stops and the held packet is discarded.
-    reg [23:0] ev_behind;
+    // is taken, or when capture stops and the held packet is discarded. An
+    // event carries the count of the events lost just before it through the
+    // queue, and the count is released when the event reaches the holding
+    // register.
     reg [23:0] bus_behind;
     reg [23:0] smp_behind;
+    reg [11:0] event_lost;
 
     wire        discard     = !capturing;
-    wire [23:0] ev_release  = (take_ev || discard) ? ev_behind : 24'd0;
+    wire [23:0] ev_release  = discard ? ev_behind + {12'd0, event_lost}
+                            : ev_pop  ? {16'd0, event_out[63:56]}
+                            : take_ev ? ev_behind : 24'd0;
     wire [23:0] bus_release = (take_bus || discard) ? bus_behind : 24'd0;
     wire [23:0] smp_release = (take_smp || discard) ? smp_behind : 24'd0;
 
@@ -356,10 +383,46 @@ module trace_packer (
             bus_behind <= 24'd0;
             smp_behind <= 24'd0;
         end else begin
-            ev_behind  <= behind_next(ev_behind, take_ev || discard, overrun_ev);
+            ev_behind  <= behind_next(ev_behind, (take_ev && event_empty) || ev_push || discard, overrun_ev);
             bus_behind <= behind_next(bus_behind, take_bus || discard, overrun_bus);
             smp_behind <= behind_next(smp_behind, take_smp || discard, overrun_smp);
         end
+
+    // event queue, the count of events lost ahead of each one stored with it
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            event_head   <= 3'd0;
+            event_tail   <= 3'd0;
+            event_queued <= 4'd0;
+            event_lost   <= 12'd0;
+        end else if (discard) begin
+            event_head   <= 3'd0;
+            event_tail   <= 3'd0;
+            event_queued <= 4'd0;
+            event_lost   <= 12'd0;
+        end else begin
+            if (ev_push)
+                event_tail <= event_tail + 3'd1;
+            if (ev_pop)
+                event_head <= event_head + 3'd1;
+            event_queued <= event_queued + {3'd0, ev_push} - {3'd0, ev_pop};
+            event_lost   <= event_lost + (ev_push ? {4'd0, ev_behind[7:0]} : 12'd0)
+                                       - (ev_pop ? {4'd0, event_out[63:56]} : 12'd0);
+        end
+
+    mem_dist #(
+        .WIDTH (64),
+        .DEPTH (EVENT_SLOTS),
+        .AW    (3)
+    ) u_event_queue (
+        .clk   (clk),
+        .ce    (1'b1),
+        .we    (ev_push),
+        .waddr (event_tail),
+        .wdata ({ev_behind[7:0], sol_ev_code, sol_ev_data, cycle[15:0]}),
+        .raddr (event_head),
+        .rdata (event_out)
+    );
 
     // gap bookkeeping per source
     wire [2:0] taken    = {take_smp, take_bus, take_ev};
@@ -386,7 +449,7 @@ module trace_packer (
             bus_full <= 1'b0;
             smp_full <= 1'b0;
         end else begin
-            if (ev_in && (!ev_full || take_ev))
+            if (ev_pop || ev_direct)
                 ev_full <= 1'b1;
             else if (take_ev)
                 ev_full <= 1'b0;
@@ -403,7 +466,11 @@ module trace_packer (
         end
 
     always @(posedge clk) begin
-        if (ev_in && (!ev_full || take_ev)) begin
+        if (ev_pop) begin
+            ev_code <= event_out[55:48];
+            ev_data <= event_out[47:16];
+            ev_time <= event_out[15:0];
+        end else if (ev_direct) begin
             ev_code <= sol_ev_code;
             ev_data <= sol_ev_data;
             ev_time <= cycle[15:0];
