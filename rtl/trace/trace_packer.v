@@ -137,9 +137,10 @@ module trace_packer (
     reg [15:0] idle_count;
     reg        flush_request;
     reg [23:0] post_left;
-    reg [23:0] loss_count;
+    reg [23:0] loss_total;
+    reg [23:0] loss_deferred;
     reg [8:0]  loss_inc;
-    reg [25:0] release_inc;
+    reg [1:0]  overruns_q;
 
     // packet being emitted
     reg [31:0] emit_w0;
@@ -153,7 +154,13 @@ module trace_packer (
     reg [2:0]  emit_index;
     reg        emit_data;
 
-    assign loss_pending = (loss_count != 24'd0) || (release_inc != 26'd0);
+    // A marker counts every loss not yet reported except those that trail a
+    // held packet. Overruns always trail one, so only the drops and abandons
+    // in loss_inc are due at once.
+    wire [23:0] loss_count = loss_total - loss_deferred;
+    wire        loss_due   = loss_inc != {7'd0, overruns_q};
+
+    assign loss_pending = (loss_total != loss_deferred) || loss_due;
 
     // candidate packet, highest priority first
     reg        sel_valid;
@@ -323,7 +330,7 @@ module trace_packer (
     wire take_smp = take && cand_kind == KIND_SAMPLE;
 
     // Events wait in a queue of eight behind their holding register,
-    // because the sequencer gives up to six in consecutive cycles and the
+    // because the sequencer gives up to eight in consecutive cycles and the
     // packer takes one in four cycles at best.
     localparam EVENT_SLOTS = 8;
 
@@ -361,12 +368,20 @@ module trace_packer (
     reg [23:0] smp_behind;
     reg [11:0] event_lost;
 
-    wire        discard     = !capturing;
-    wire [23:0] ev_release  = discard ? ev_behind + {12'd0, event_lost}
-                            : ev_pop  ? {16'd0, event_out[63:56]}
-                            : take_ev ? ev_behind : 24'd0;
-    wire [23:0] bus_release = (take_bus || discard) ? bus_behind : 24'd0;
-    wire [23:0] smp_release = (take_smp || discard) ? smp_behind : 24'd0;
+    wire       discard   = !capturing;
+    wire       abandon   = open && !wr_up;
+    wire [7:0] head_lost = event_out[63:56];
+
+    // The count that a take releases is chosen by the registered pick, and
+    // the take itself selects among finished sums, to keep the take
+    // decision off the adders.
+    wire [23:0] cand_behind = (cand_kind == KIND_EVENT) ? (event_empty ? ev_behind : {16'd0, head_lost})
+                            : (cand_kind == KIND_BUS)   ? bus_behind : smp_behind;
+
+    wire take_release = take_data && !discard;
+
+    wire [2:0] discard_released = {smp_behind != 24'd0, bus_behind != 24'd0,
+                                   ev_behind != 24'd0 || event_lost != 12'd0};
 
     function [23:0] behind_next(input [23:0] count, input clear, input lost);
         if (clear)
@@ -389,6 +404,9 @@ module trace_packer (
         end
 
     // event queue, the count of events lost ahead of each one stored with it
+    wire [11:0] lost_pushed = event_lost + {4'd0, ev_behind[7:0]};
+    wire [11:0] lost_popped = event_lost - {4'd0, head_lost};
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             event_head   <= 3'd0;
@@ -406,8 +424,12 @@ module trace_packer (
             if (ev_pop)
                 event_head <= event_head + 3'd1;
             event_queued <= event_queued + {3'd0, ev_push} - {3'd0, ev_pop};
-            event_lost   <= event_lost + (ev_push ? {4'd0, ev_behind[7:0]} : 12'd0)
-                                       - (ev_pop ? {4'd0, event_out[63:56]} : 12'd0);
+            case ({ev_push, ev_pop})
+                2'b10:   event_lost <= lost_pushed;
+                2'b01:   event_lost <= lost_popped;
+                2'b11:   event_lost <= lost_pushed - {4'd0, head_lost};
+                default: ;
+            endcase
         end
 
     mem_dist #(
@@ -426,7 +448,7 @@ module trace_packer (
 
     // gap bookkeeping per source
     wire [2:0] taken    = {take_smp, take_bus, take_ev};
-    wire [2:0] released = {smp_release != 24'd0, bus_release != 24'd0, ev_release != 24'd0};
+    wire [2:0] released = discard ? discard_released : (cand_behind != 24'd0 ? taken : 3'd0);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -540,35 +562,44 @@ module trace_packer (
         else
             tokens <= tokens_fill;
 
-    // loss accounting
-    wire abandon = open && !wr_up;
-
     // commit with the header write, so the next open sees the new level
     assign wr_commit = (state == S_CLOSE) && !abandon;
 
-    // The losses of one cycle are summed first and added a cycle later.
-    // Releases come with a take, which leaves at least one more cycle before
-    // the next pick, and a drop or an abandon closes the burst, so no marker
-    // is picked before its count is in.
-    wire [25:0] loss_add  = {2'b0, loss_count} + release_inc;
-    wire [23:0] loss_next = (loss_add[25:24] != 2'd0) ? 24'hFF_FFFF : loss_add[23:0];
+    // Loss accounting. The losses of one cycle are summed first and added a
+    // cycle later. No marker decision can fall in that cycle, because a drop
+    // or an abandon closes the burst. An overrun enters the deferred count
+    // in the same cycle as the total, and a release leaves it at once.
+    wire [24:0] loss_add  = {1'b0, loss_total} + {16'd0, loss_inc};
+    wire [23:0] loss_next = loss_add[24] ? 24'hFF_FFFF : loss_add[23:0];
+
+    wire [23:0] deferred_add  = loss_deferred + {22'd0, overruns_q};
+    wire [23:0] deferred_take = deferred_add - cand_behind;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            loss_inc    <= 9'd0;
-            release_inc <= 26'd0;
-            loss_count  <= 24'd0;
-            lost_count  <= 32'd0;
+            loss_inc      <= 9'd0;
+            overruns_q    <= 2'd0;
+            loss_total    <= 24'd0;
+            loss_deferred <= 24'd0;
+            lost_count    <= 32'd0;
         end else begin
             loss_inc   <= {7'd0, overruns} + {8'd0, do_drop} + (abandon ? {1'b0, burst_packets} : 9'd0);
+            overruns_q <= overruns;
             lost_count <= lost_count + {23'd0, loss_inc};
-            release_inc <= {25'd0, do_drop} + (abandon ? {18'd0, burst_packets} : 26'd0) +
-                           {2'd0, ev_release} + {2'd0, bus_release} + {2'd0, smp_release};
+
+            // capture stopping discards the held packets and releases all
+            if (discard)
+                loss_deferred <= 24'd0;
+            else if (take_release)
+                loss_deferred <= deferred_take;
+            else
+                loss_deferred <= deferred_add;
+
             // the marker takes the count so far, later losses stay pending
             if (take_loss)
-                loss_count <= loss_next - cand_w1[23:0];
+                loss_total <= loss_next - cand_w1[23:0];
             else
-                loss_count <= loss_next;
+                loss_total <= loss_next;
         end
 
     // packer state machine
