@@ -131,7 +131,12 @@ module trace_hram #(
     // words past the used length go out as zeros, decided one word ahead
     reg         tail_zero;
 
-    wire [31:0] out_word = marker_burst ? marker_word : tail_zero ? 32'd0 : wf_data;
+    // Gate the block RAM data in the last logic level, because its clock to
+    // output takes most of the cycle. The kept select terms stop synthesis
+    // from folding the word index into the data path, which took two levels.
+    (* keep *) wire        pass_data = !marker_burst && !tail_zero;
+    (* keep *) wire [31:0] mark_bits = marker_burst ? marker_word : 32'd0;
+    wire [31:0] out_word  = (wf_data & {32{pass_data}}) | mark_bits;
 
     // read capture, framed by the strobe samples
     reg        prev_fall_rwds;
