@@ -667,12 +667,12 @@ the core clock to 67 MHz, a third above their rates (``make mac-ooc``, seeds
 1 to 4). Before is the RTL with the TX buffer read through a fabric register,
 after is the present RTL. The before figures of seeds 2 to 4 are those
 recorded earlier for the same RTL and tools, and seed 1 was run again with
-the same result. Seeds 5 and 6 were not run after the change.
+the same result. Seeds 5 and 6 were not run on the present RTL.
 
 =================  =======  =======  ==========================================
 Resource           Before   After    Budget
 =================  =======  =======  ==========================================
-LUT4               1,714    1,708    2,750 LUT4 with two per CCU2C, 2,344 used
+LUT4               1,714    1,717    2,750 LUT4 with two per CCU2C, 2,353 used
 CCU2C              318      318
 TRELLIS_DPR16X4    4        4        PAUSE FIFO storage
 Flip-flops         1,580    1,551
@@ -684,15 +684,15 @@ MULT18X18D         0        0        0
 Seed    eth_rx (MHz)       eth_tx (MHz)       core (MHz)         longest
         before, after      before, after      before, after      crossing
 ======  =================  =================  =================  =============
-1       175.3, 181.6       150.1, 167.7       120.8, 126.1       2.00 ns
-2       176.1, 188.8       161.1, 173.2       121.8, 134.2       1.64 ns
-3       171.1, 180.9       155.5, 169.1       116.1, 119.7       1.79 ns
-4       186.8, 183.6       163.0, 173.6       119.1, 133.2       1.68 ns
+1       175.3, 184.2       150.1, 178.6       120.8, 128.4       1.88 ns
+2       176.1, 168.4       161.1, 178.3       121.8, 114.6       2.18 ns
+3       171.1, 172.1       155.5, 171.7       116.1, 118.6       1.98 ns
+4       186.8, 178.7       163.0, 186.4       119.1, 118.1       1.72 ns
 ======  =================  =================  =================  =============
 
 Every clock meets its target on all four seeds. The crossing column is the
-largest routed delay between any two of the three clocks in the run after the
-change, against the 8 ns bound.
+largest routed delay between any two of the three clocks in the run of the
+present RTL, against the 8 ns bound.
 
 Before the change the limiting eth_tx path on most seeds was the TX buffer
 read into the first eth_tx register, 5.05 ns of block RAM clock-to-out and
@@ -712,7 +712,6 @@ more changes of the same kind followed.
   held or reloaded before, which changes no byte on the wire.
 
 The eth_tx paths that now limit are control paths of the transmit state
-machine of six to seven LUT levels with about 4 ns of routing, and on seed 1
-they leave 0.4% of margin. Out of context the eth resets are ports of the
+machine, and on seed 3 they leave 2.8% of margin. eth_rx has 0.8% on seed 2. Out of context the eth resets are ports of the
 unit, so the routed delay of the two reset copies can only be checked in the
 whole design.

@@ -67,9 +67,9 @@ hierarchical synthesis of ``make vec-synth`` (yosys ``synth_ecp5
 ``-nowidelut``. The lanes and the crossbar are from ``runs/lane-size.md``
 (commit 2cb3002), the slices from ``runs/vector-engine.md`` (baeaf08), the
 sequencer from its connection to the refactorization engine (5f2e588), the
-engine from ``runs/refactor-speed.md`` (ad73e66), the CPU complex, MAC and
-trace from their fixes (ca710d6), and the period control and host bridge
-from commit 2ee8c8e.
+engine from ``runs/refactor-speed.md`` (ad73e66), the CPU complex from its
+fixes (ca710d6), the MAC and trace from commit d907834, and the period
+control and host bridge from commit 2ee8c8e.
 
 ==================================  ========  ======  =======================
 Unit                                Estimate  Budget  Design
@@ -86,8 +86,8 @@ Period control                      in seq.           769
 Refactorization engine              5,000     5,500   5,127, and 99 LUT RAM
                                                       blocks
 CPU complex with motor I/O          4,500     5,000   4,903
-Ethernet MAC                        2,500     2,750   2,350
-HyperRAM controller and trace       4,000     4,400   2,308
+Ethernet MAC                        2,500     2,750   2,353
+HyperRAM controller and trace       4,000     4,400   2,870
 Host bridge and register bus        1,000     1,100   639 for the bridge
 Whole design                        44,500    54,000  70,731 packed, every
                                                       unit in

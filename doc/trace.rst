@@ -12,8 +12,8 @@ Module              Domain  Content
 ==================  ======  ===================================================
 ``trace_top``       all     registers, source inputs, the two FIFOs, the
                             strobe input cell
-``trace_packer``    core    holding registers, triggers, throttle, packet and
-                            burst assembly
+``trace_packer``    core    holding registers, event queue, triggers,
+                            throttle, packet and burst assembly
 ``trace_fifo``      two     burst FIFO, eight slots in block RAM, slot
                             pointers in gray code, reset handshake
 ``trace_hram``      hram    HyperRAM start-up, ring pointers, burst writes and
@@ -515,7 +515,7 @@ hram              hram90   2.5         ``ck_enable`` and ``ck_disable`` into the
 
 These are the pairs that ``doc/clocks.rst`` lists for the trace. The bound is
 the shorter period of the two clocks, as there. Out of context the longest
-routed crossing path was 1.29 ns.
+routed crossing path was 1.46 ns.
 
 Trace-ring model and the RTL
 ----------------------------
@@ -561,14 +561,12 @@ T3      The core end's ``up`` stays low until the handshake with the hram end ha
 Resources and timing
 --------------------
 
-yosys 0.69 ``synth_ecp5 -nowidelut`` of ``trace_top`` alone gives 1,678 LUT4,
-315 CCU2C, 1,455 flip-flops, 4 DP16KD and no MULT18X18D, 2,308 LUT4 with two
-per carry cell, against the budget of 4,400 LUT4 and 4 block RAMs. The finer
-throttle step (an 8-bit ``RATE`` and a 20-bit bucket) added 31 LUT4 and 6
-flip-flops to the 1,647 LUT4 and 1,449 flip-flops of the 1/16 byte step.
-nextpnr packs it as 2,470 logic cells. The RWDS input cell is the behavioural
-``ddr_in`` in this run, because out of context the pin has no pad for an
-IDDRX1F.
+yosys 0.69 ``synth_ecp5 -nowidelut`` of ``trace_top`` alone gives 2,060 LUT4,
+405 CCU2C, 1,565 flip-flops, 16 TRELLIS_DPR16X4 (the event queue), 4 DP16KD
+and no MULT18X18D, 2,870 LUT4 with two per carry cell, against the budget of
+4,400 LUT4 and 4 block RAMs. nextpnr packs it as 3,164 logic cells. The RWDS
+input cell is the behavioural ``ddr_in`` in this run, because out of context
+the pin has no pad for an IDDRX1F.
 
 nextpnr-ecp5 0.11.1, out of context, with the hram clock at 133 MHz, the core
 at 67 MHz and usb at 80 MHz:
@@ -576,16 +574,15 @@ at 67 MHz and usb at 80 MHz:
 ==========  =========  =========  =========  ===================
 Seed        hram_clk   clk        usb_clk    longest crossing
 ==========  =========  =========  =========  ===================
-1           143.1 MHz  91.0 MHz   108.9 MHz  1.29 ns
-2           141.9 MHz  86.4 MHz   107.5 MHz  1.13 ns
+1           153.1 MHz  77.4 MHz   104.9 MHz  1.46 ns
+2           154.2 MHz  87.9 MHz   113.4 MHz  1.45 ns
 ==========  =========  =========  =========  ===================
-
-With the 1/16 byte step the same run gave 142.5, 88.7 and 104.4 MHz on seed
-1 and 137.2, 86.0 and 111.0 MHz on seed 2.
 
 The path that limits the hram clock is the write FIFO's block RAM output
 (5.05 ns clock to output) into the data word register. The controller reads
-each word two clocks before it leaves for this reason.
+each word two clocks before it leaves for this reason, and the data is gated
+by the zero and marker selects in a single LUT level. The core clock is
+limited by the pick and take decisions of the packer.
 
 Verification
 ------------

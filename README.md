@@ -114,8 +114,8 @@ run records.
 | Solve lane out of context | 67 MHz | 79.33 / 74.57 MHz | `2cb3002`, `runs/lane-size.md` |
 | CPU core and complex out of context | 67 MHz | core 90.2 / 84.5 MHz with the `time` read path and the register file in `mem_dist`; complex 77.6 / 81.3 MHz at `089aa5e`, not rerun | `0c67e7a`, `runs/ooc-cpu.md` |
 | Motor I/O out of context | core 67, adc 133, osc 33 MHz | core 104.6 to 104.9, adc 189 to 222, osc 233 to 252 MHz on three seeds | `da82714`, `doc/motor_io.rst` |
-| MAC out of context | eth 167, core 67 MHz | eth_tx 167.7 to 173.6, eth_rx 180.9 to 188.8, core 119.7 to 134.2 MHz on seeds 1 to 4 with the TX buffer's output register (eth_tx 150.1 to 167.7 on six seeds before it) | `b3bdddf`, `make mac-ooc`, `doc/ethernet.rst` |
-| Trace unit out of context | hram 133, core 67, usb 80 MHz | hram 137 / 143, core 86 / 89, usb 104 / 111 MHz | `f974b25`, `doc/trace.rst` |
+| MAC out of context | eth 167, core 67 MHz | eth_tx 171.7 to 186.4, eth_rx 168.4 to 184.2, core 114.6 to 128.4 MHz on seeds 1 to 4 (eth_tx 150.1 to 167.7 on six seeds before the TX buffer's output register) | `d907834`, `make mac-ooc`, `doc/ethernet.rst` |
+| Trace unit out of context | hram 133, core 67, usb 80 MHz | hram 153 / 154, core 77 / 88, usb 105 / 113 MHz | `d907834`, `make trace-ooc`, `doc/trace.rst` |
 | CPU against the instruction-set model | every retire record | 22 directed programs and random streams in CI; 2,071,033 records in `cpu-long`, 0 mismatches | `ca710d6`, `make cpu-check` |
 | Firmware period on the CPU complex | state before the deadline, PWM before the boundary | STATE_COMMIT at cycle 3,486 to 3,492 of 8,192, last PWM write at 99,166 to 99,184 | `e58765b`, `make fw-rtl` |
 | ADC-to-PWM latency | one fixed count | 100,000 core cycles in every valid period, held period unchanged | `d4738cc`, `make iotest` |
