@@ -12,10 +12,10 @@ Module              Domain  Content
 ==================  ======  ===================================================
 ``trace_top``       all     registers, source inputs, the two FIFOs, the
                             strobe input cell
-``trace_packer``    core    holding registers, triggers, throttle, packet and
-                            burst assembly
+``trace_packer``    core    holding registers, event queue, triggers,
+                            throttle, packet and burst assembly
 ``trace_fifo``      two     burst FIFO, eight slots in block RAM, slot
-                            pointers in gray code, crossing reset and handshake
+                            pointers in gray code, reset handshake
 ``trace_hram``      hram    HyperRAM start-up, ring pointers, burst writes and
                             reads, loss markers of the hram end
 ``trace_readout``   usb     byte stream to the host bridge, loss marker of the
@@ -98,10 +98,22 @@ readout is off the host port carries no trace frame at all, marker frames
 included. A marker frame that is due waits until the readout is turned on.
 
 Each source strobe is copied into a holding register of its own, with the low
-16 bits of ``cycle``. The packer takes the held packets in the order trigger,
-event, bus transfer, sample and writes them into the open burst of the write
-FIFO, one word per core cycle. A packet takes two cycles to pick and decide
-and then one cycle per word. A burst is opened when a packet or a loss marker
+16 bits of ``cycle``. Solver events pass through a queue of eight in front of
+their holding register, because the solver gives up to eight events in
+consecutive cycles (interface chapter, "Solver events"). The packer takes the
+held packets in the order trigger, event, bus transfer, sample and writes
+them into the open burst of the write FIFO, one word per core cycle. A packet
+takes two cycles to pick and decide and then one cycle per word, so an event
+takes 4 cycles, or 7 with a TIME packet ahead of it.
+
+A strobe that finds its holding register full is lost, and so is an event
+that finds the queue full as well. The solver's eight events therefore
+always find room, whatever the packer is writing when they come. An event is
+lost only when more than nine are waiting, which takes a long sequence of
+FAULT events. A bus transfer needs at least 5 cycles in the packer, and the
+register bus can complete one every 3 cycles, so transfers in quick
+succession can be lost behind a held one. Samples come once per control
+period. A burst is opened when a packet or a loss marker
 is waiting, the write FIFO has a free slot and the throttle has 512 bytes of
 credit. It is closed and committed when the next packet does not fit, when no
 packet has come for ``FLUSH_TIME`` core cycles, on ``CTRL.FLUSH``, and when
@@ -226,7 +238,9 @@ Origin  Where             Carried in             Count
 
 A packet lost behind a held one of the same source is newer than the held
 one, so the held packet is written first and the marker comes before the next
-packet of that source. A marker of origin 4 with a count of 1 follows a frame
+packet of that source. That loss is counted only by a marker written after
+the held packet, never by one written ahead of it, so each marker counts the
+packets lost before the packet that follows it. A marker of origin 4 with a count of 1 follows a frame
 whose first byte had already gone out when the hram domain reset. That frame
 was completed with zero bytes, and you must discard it whole.
 
@@ -442,13 +456,21 @@ so it never limits the bridge. Reading a full ring at 40 MB/s takes 210 ms.
 Resets
 ------
 
-Each FIFO resets both of its ends when either domain resets. The reset
-request of both ends is the AND of the two domain resets, and each end
-releases it through a ``cdc_reset_sync`` on its own clock, so the slot
-pointers of both ends clear together. A ``cdc_handshake`` then raises
-``up`` on each end only after the other end is out of reset, and no end moves
-data until its ``up`` is high. Every FIFO reset sets the loss flag of the
-reading end.
+Each FIFO end is reset by its own domain only. A ``cdc_handshake`` between
+the ends takes the other end down when either domain resets: that end sees
+the reset through two-flop synchronizers and drops ``up`` on its own clock
+edge, so the logic behind it never sees the crossing change between its
+clock edges. Each end clears its slot pointer and its copy of the other
+end's pointer only while the other end is known to be down, like
+``cdc_fifo``. ``up`` rises on each end only after both ends are out of reset
+and the handshake has completed, and no end moves data while its ``up`` is
+low. The reading end sets its loss flag whenever its ``up`` is low, so every
+FIFO reset sets it.
+
+An end that is not in reset goes on for two or three of its own cycles after
+the other domain's reset asserts. It can finish reading a committed burst in
+that time, because the block RAM and the pointers of the end in reset keep
+their values until the handshake clears them.
 
 =======  ======================================================================
 Domain   Effect of its reset alone
@@ -477,16 +499,14 @@ From              To       Bound (ns)  Synchronizer and signals
 core              hram     10.0        write FIFO slot pointer (4-bit gray, two
                                        flops), block RAM data read after the
                                        pointer, handshake hold and ack (two
-                                       flops), reset request (reset sync),
-                                       ``CTRL.READOUT`` (two flops)
+                                       flops), ``CTRL.READOUT`` (two flops)
 hram              core     10.0        write FIFO read pointer (4-bit gray),
-                                       handshake, reset request (reset sync),
-                                       memory ready (two flops)
+                                       handshake, memory ready (two flops)
 hram              usb      10.0        read FIFO slot pointer (4-bit gray),
                                        block RAM data read after the pointer,
-                                       handshake, reset request (reset sync)
+                                       handshake
 usb               hram     10.0        read FIFO read pointer (4-bit gray),
-                                       handshake, reset request (reset sync)
+                                       handshake
 core              usb      16.6        ``CTRL.READOUT`` (two flops)
 hram              hram90   2.5         ``ck_enable`` and ``ck_disable`` into the
                                        top level's clock cells (phase-related,
@@ -495,7 +515,7 @@ hram              hram90   2.5         ``ck_enable`` and ``ck_disable`` into the
 
 These are the pairs that ``doc/clocks.rst`` lists for the trace. The bound is
 the shorter period of the two clocks, as there. Out of context the longest
-routed crossing path was 1.29 ns.
+routed crossing path was 1.46 ns.
 
 Trace-ring model and the RTL
 ----------------------------
@@ -506,8 +526,8 @@ or more packets lost while no burst can be opened.
 =====  ==========================================================================
 Rule   How the RTL follows it
 =====  ==========================================================================
-1      ``trace_fifo`` asserts the reset of both ends asynchronously, releases each
-       on its own clock and opens through ``cdc_handshake``
+1      each ``trace_fifo`` end is reset by its own domain, and ``cdc_handshake``
+       takes the other end down on its own clock and opens both again
 2      the FIFO reset sets the reading end's loss flag (``rd_loss``), which makes
        the hram end write a marker burst and the usb end send a marker frame
 3      a packet that finds no free slot, no credit or the FIFO not up is lost and
@@ -541,14 +561,12 @@ T3      The core end's ``up`` stays low until the handshake with the hram end ha
 Resources and timing
 --------------------
 
-yosys 0.69 ``synth_ecp5 -nowidelut`` of ``trace_top`` alone gives 1,678 LUT4,
-315 CCU2C, 1,455 flip-flops, 4 DP16KD and no MULT18X18D, 2,308 LUT4 with two
-per carry cell, against the budget of 4,400 LUT4 and 4 block RAMs. The finer
-throttle step (an 8-bit ``RATE`` and a 20-bit bucket) added 31 LUT4 and 6
-flip-flops to the 1,647 LUT4 and 1,449 flip-flops of the 1/16 byte step.
-nextpnr packs it as 2,470 logic cells. The RWDS input cell is the behavioural
-``ddr_in`` in this run, because out of context the pin has no pad for an
-IDDRX1F.
+yosys 0.69 ``synth_ecp5 -nowidelut`` of ``trace_top`` alone gives 2,060 LUT4,
+405 CCU2C, 1,565 flip-flops, 16 TRELLIS_DPR16X4 (the event queue), 4 DP16KD
+and no MULT18X18D, 2,870 LUT4 with two per carry cell, against the budget of
+4,400 LUT4 and 4 block RAMs. nextpnr packs it as 3,164 logic cells. The RWDS
+input cell is the behavioural ``ddr_in`` in this run, because out of context
+the pin has no pad for an IDDRX1F.
 
 nextpnr-ecp5 0.11.1, out of context, with the hram clock at 133 MHz, the core
 at 67 MHz and usb at 80 MHz:
@@ -556,16 +574,15 @@ at 67 MHz and usb at 80 MHz:
 ==========  =========  =========  =========  ===================
 Seed        hram_clk   clk        usb_clk    longest crossing
 ==========  =========  =========  =========  ===================
-1           143.1 MHz  91.0 MHz   108.9 MHz  1.29 ns
-2           141.9 MHz  86.4 MHz   107.5 MHz  1.13 ns
+1           153.1 MHz  77.4 MHz   104.9 MHz  1.46 ns
+2           154.2 MHz  87.9 MHz   113.4 MHz  1.45 ns
 ==========  =========  =========  =========  ===================
-
-With the 1/16 byte step the same run gave 142.5, 88.7 and 104.4 MHz on seed
-1 and 137.2, 86.0 and 111.0 MHz on seed 2.
 
 The path that limits the hram clock is the write FIFO's block RAM output
 (5.05 ns clock to output) into the data word register. The controller reads
-each word two clocks before it leaves for this reason.
+each word two clocks before it leaves for this reason, and the data is gated
+by the zero and marker selects in a single LUT level. The core clock is
+limited by the pick and take decisions of the packer.
 
 Verification
 ------------

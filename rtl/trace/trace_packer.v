@@ -137,8 +137,10 @@ module trace_packer (
     reg [15:0] idle_count;
     reg        flush_request;
     reg [23:0] post_left;
-    reg [23:0] loss_count;
+    reg [23:0] loss_total;
+    reg [23:0] loss_deferred;
     reg [8:0]  loss_inc;
+    reg [1:0]  overruns_q;
 
     // packet being emitted
     reg [31:0] emit_w0;
@@ -152,7 +154,13 @@ module trace_packer (
     reg [2:0]  emit_index;
     reg        emit_data;
 
-    assign loss_pending = (loss_count != 24'd0) || (loss_inc != 9'd0);
+    // A marker counts every loss not yet reported except those that trail a
+    // held packet. Overruns always trail one, so only the drops and abandons
+    // in loss_inc are due at once.
+    wire [23:0] loss_count = loss_total - loss_deferred;
+    wire        loss_due   = loss_inc != {7'd0, overruns_q};
+
+    assign loss_pending = (loss_total != loss_deferred) || loss_due;
 
     // candidate packet, highest priority first
     reg        sel_valid;
@@ -167,8 +175,6 @@ module trace_packer (
     localparam [2:0] KIND_LOSS    = 3'd4;
 
     // A source that lost a packet gets a loss marker before its next one.
-    // A packet lost behind a held one is newer, so the held one goes first.
-    reg [2:0] lost_behind;
     reg [2:0] gap_next;
 
     wire data_valid = ev_full || bus_full || smp_full;
@@ -323,30 +329,136 @@ module trace_packer (
     wire take_bus = take && cand_kind == KIND_BUS;
     wire take_smp = take && cand_kind == KIND_SAMPLE;
 
-    // a packet that finds its holding register full is lost
-    wire overrun_ev  = ev_in && ev_full && !take_ev;
+    // Events wait in a queue of eight behind their holding register,
+    // because the sequencer gives up to eight in consecutive cycles and the
+    // packer takes one in four cycles at best.
+    localparam EVENT_SLOTS = 8;
+
+    reg  [2:0]  event_head;
+    reg  [2:0]  event_tail;
+    reg  [3:0]  event_queued;
+    wire [63:0] event_out;
+
+    wire event_empty = (event_queued == 4'd0);
+    wire event_full  = (event_queued == EVENT_SLOTS[3:0]);
+
+    // An event waits in the holding register with its loss count already
+    // released. Counts above 255 are never stored with an event, and the
+    // event is lost instead, so the queue's count field cannot wrap.
+    reg [23:0] ev_behind;
+
+    wire ev_pop    = take_ev && !event_empty;
+    wire ev_direct = ev_in && event_empty && (!ev_full || take_ev);
+    wire ev_push   = ev_in && !ev_direct && (!event_full || ev_pop) && ev_behind[23:8] == 16'd0;
+
+    // a packet that finds its holding register, or the event queue, full is lost
+    wire overrun_ev  = ev_in && !ev_direct && !ev_push;
     wire overrun_bus = bus_in && bus_full && !take_bus;
     wire overrun_smp = smp_in && smp_full && !take_smp;
 
     wire [1:0] overruns = {1'b0, overrun_ev} + {1'b0, overrun_bus} + {1'b0, overrun_smp};
 
-    // gap bookkeeping per source
-    wire [2:0] taken   = {take_smp, take_bus, take_ev};
-    wire [2:0] overrun = {overrun_smp, overrun_bus, overrun_ev};
+    // A packet lost behind a held one is newer than the held one. Its loss
+    // is counted apart and released for a marker only when the held packet
+    // is taken, or when capture stops and the held packet is discarded. An
+    // event carries the count of the events lost just before it through the
+    // queue, and the count is released when the event reaches the holding
+    // register.
+    reg [23:0] bus_behind;
+    reg [23:0] smp_behind;
+    reg [11:0] event_lost;
+
+    wire       discard   = !capturing;
+    wire       abandon   = open && !wr_up;
+    wire [7:0] head_lost = event_out[63:56];
+
+    // The count that a take releases is chosen by the registered pick, and
+    // the take itself selects among finished sums, to keep the take
+    // decision off the adders.
+    wire [23:0] cand_behind = (cand_kind == KIND_EVENT) ? (event_empty ? ev_behind : {16'd0, head_lost})
+                            : (cand_kind == KIND_BUS)   ? bus_behind : smp_behind;
+
+    wire take_release = take_data && !discard;
+
+    wire [2:0] discard_released = {smp_behind != 24'd0, bus_behind != 24'd0,
+                                   ev_behind != 24'd0 || event_lost != 12'd0};
+
+    function [23:0] behind_next(input [23:0] count, input clear, input lost);
+        if (clear)
+            behind_next = 24'd0;
+        else if (lost && count != 24'hFF_FFFF)
+            behind_next = count + 24'd1;
+        else
+            behind_next = count;
+    endfunction
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            lost_behind <= 3'd0;
-            gap_next    <= 3'd0;
+            ev_behind  <= 24'd0;
+            bus_behind <= 24'd0;
+            smp_behind <= 24'd0;
         end else begin
-            lost_behind <= (lost_behind & ~taken) | overrun;
-            if (take_loss)
-                gap_next <= 3'd0;
-            else if (open && !wr_up)
-                gap_next <= 3'b111;
-            else
-                gap_next <= gap_next | (taken & lost_behind) | (do_drop ? taken : 3'd0);
+            ev_behind  <= behind_next(ev_behind, (take_ev && event_empty) || ev_push || discard, overrun_ev);
+            bus_behind <= behind_next(bus_behind, take_bus || discard, overrun_bus);
+            smp_behind <= behind_next(smp_behind, take_smp || discard, overrun_smp);
         end
+
+    // event queue, the count of events lost ahead of each one stored with it
+    wire [11:0] lost_pushed = event_lost + {4'd0, ev_behind[7:0]};
+    wire [11:0] lost_popped = event_lost - {4'd0, head_lost};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            event_head   <= 3'd0;
+            event_tail   <= 3'd0;
+            event_queued <= 4'd0;
+            event_lost   <= 12'd0;
+        end else if (discard) begin
+            event_head   <= 3'd0;
+            event_tail   <= 3'd0;
+            event_queued <= 4'd0;
+            event_lost   <= 12'd0;
+        end else begin
+            if (ev_push)
+                event_tail <= event_tail + 3'd1;
+            if (ev_pop)
+                event_head <= event_head + 3'd1;
+            event_queued <= event_queued + {3'd0, ev_push} - {3'd0, ev_pop};
+            case ({ev_push, ev_pop})
+                2'b10:   event_lost <= lost_pushed;
+                2'b01:   event_lost <= lost_popped;
+                2'b11:   event_lost <= lost_pushed - {4'd0, head_lost};
+                default: ;
+            endcase
+        end
+
+    mem_dist #(
+        .WIDTH (64),
+        .DEPTH (EVENT_SLOTS),
+        .AW    (3)
+    ) u_event_queue (
+        .clk   (clk),
+        .ce    (1'b1),
+        .we    (ev_push),
+        .waddr (event_tail),
+        .wdata ({ev_behind[7:0], sol_ev_code, sol_ev_data, cycle[15:0]}),
+        .raddr (event_head),
+        .rdata (event_out)
+    );
+
+    // gap bookkeeping per source
+    wire [2:0] taken    = {take_smp, take_bus, take_ev};
+    wire [2:0] released = discard ? discard_released : (cand_behind != 24'd0 ? taken : 3'd0);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            gap_next <= 3'd0;
+        else if (take_loss)
+            gap_next <= 3'd0;
+        else if (open && !wr_up)
+            gap_next <= 3'b111;
+        else
+            gap_next <= gap_next | released | (do_drop ? taken : 3'd0);
 
     // holding registers
     always @(posedge clk or negedge rst_n)
@@ -359,7 +471,7 @@ module trace_packer (
             bus_full <= 1'b0;
             smp_full <= 1'b0;
         end else begin
-            if (ev_in && (!ev_full || take_ev))
+            if (ev_pop || ev_direct)
                 ev_full <= 1'b1;
             else if (take_ev)
                 ev_full <= 1'b0;
@@ -376,7 +488,11 @@ module trace_packer (
         end
 
     always @(posedge clk) begin
-        if (ev_in && (!ev_full || take_ev)) begin
+        if (ev_pop) begin
+            ev_code <= event_out[55:48];
+            ev_data <= event_out[47:16];
+            ev_time <= event_out[15:0];
+        end else if (ev_direct) begin
             ev_code <= sol_ev_code;
             ev_data <= sol_ev_data;
             ev_time <= cycle[15:0];
@@ -446,31 +562,44 @@ module trace_packer (
         else
             tokens <= tokens_fill;
 
-    // loss accounting
-    wire abandon = open && !wr_up;
-
     // commit with the header write, so the next open sees the new level
     assign wr_commit = (state == S_CLOSE) && !abandon;
 
-    // The losses of one cycle are summed first and added a cycle later. No
-    // marker decision can fall in that cycle, because a drop or an abandon
-    // closes the burst and a lost packet trails the one held.
-    wire [24:0] loss_add  = {1'b0, loss_count} + {16'd0, loss_inc};
+    // Loss accounting. The losses of one cycle are summed first and added a
+    // cycle later. No marker decision can fall in that cycle, because a drop
+    // or an abandon closes the burst. An overrun enters the deferred count
+    // in the same cycle as the total, and a release leaves it at once.
+    wire [24:0] loss_add  = {1'b0, loss_total} + {16'd0, loss_inc};
     wire [23:0] loss_next = loss_add[24] ? 24'hFF_FFFF : loss_add[23:0];
+
+    wire [23:0] deferred_add  = loss_deferred + {22'd0, overruns_q};
+    wire [23:0] deferred_take = deferred_add - cand_behind;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            loss_inc   <= 9'd0;
-            loss_count <= 24'd0;
-            lost_count <= 32'd0;
+            loss_inc      <= 9'd0;
+            overruns_q    <= 2'd0;
+            loss_total    <= 24'd0;
+            loss_deferred <= 24'd0;
+            lost_count    <= 32'd0;
         end else begin
             loss_inc   <= {7'd0, overruns} + {8'd0, do_drop} + (abandon ? {1'b0, burst_packets} : 9'd0);
+            overruns_q <= overruns;
             lost_count <= lost_count + {23'd0, loss_inc};
+
+            // capture stopping discards the held packets and releases all
+            if (discard)
+                loss_deferred <= 24'd0;
+            else if (take_release)
+                loss_deferred <= deferred_take;
+            else
+                loss_deferred <= deferred_add;
+
             // the marker takes the count so far, later losses stay pending
             if (take_loss)
-                loss_count <= loss_next - cand_w1[23:0];
+                loss_total <= loss_next - cand_w1[23:0];
             else
-                loss_count <= loss_next;
+                loss_total <= loss_next;
         end
 
     // packer state machine
