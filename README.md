@@ -103,16 +103,16 @@ run records.
 | Overflowing factor rejected | clear error | `reject_overflow` (16,753 entries) rejected, no schedule written | `e71e236`, `make sched-reject` |
 | Cycles per iteration, one-pair vector engine | not above 5,845 for `full_n9m3h37` | 5,805 (`full_n9m3h37`), 5,549 (`full_n8m4h36`) | `405ffe9`, `runs/vector-engine.md` |
 | Iterations in the solve window | at least 10 (15 before the change) | 15 (`full_n9m3h37`), 16 (`full_n8m4h36`), after one right-hand side phase | `405ffe9` |
-| RTL bit-exact with the model | every word of every iteration | small cases in CI; `full_n9m3h37`, 4 iterations of 6,105 words, 0 mismatches, `ITER_CYCLES` 5,805 equal to the compiler's in each, 57,749 checks in 172 s | `4a50dcf`, `make tb-full` |
+| RTL bit-exact with the model | every word of every iteration | small cases in CI; `full_n8m4h36`, 4 iterations of 6,147 words, 0 mismatches, `ITER_CYCLES` 5,549 equal to the compiler's in each, 56,116 checks (`fa732b7`); `full_n9m3h37`, 4 iterations of 6,105 words, 57,749 checks (`4a50dcf`) | `fa732b7`, `4a50dcf`, `make tb-full` |
 | Model against double precision | one PWM count (`doc/solver.rst`, "Accuracy") | met at eps 2^-11 with the specified check pass, missed at the present 2^-10 on `full_n9m3h37` (1.35 counts on z); see known issue 6 | `83e1e41` model plus `runs/accuracy-model.diff`, `runs/accuracy.md` |
 | FP32 adder | as small as its function allows | 516 LUT4 equivalents (874 before), bit-exact on 500M random vectors | `c95fe58`, `runs/fp-units.md` |
-| Vector slice size | 1,700 LUT4 | 2,783 LUT4 and 271 CCU2C (3,325 equivalents, 3,838 before the second pass), not met | `baeaf08`, `runs/vector-engine.md` |
-| Vector slice out of context | 67 MHz | 75.01 / 73.31 MHz | `baeaf08`, `runs/vector-engine.md` |
-| Sequencer out of context, with the rho decision and swap | 67 MHz | 71.27 / 70.23 MHz | `5f2e588`, `make ooc-vec` |
+| Vector slice size | 1,700 LUT4 | 2,799 LUT4 and 274 CCU2C (3,347 equivalents with the stop and token mends; 3,325 at `baeaf08`, 3,838 before the second pass), not met | `1f5f788`, `make vec-size`, `runs/vector-engine.md` |
+| Vector slice out of context | 67 MHz | 70.67 / 73.27 MHz (75.01 / 73.31 at `baeaf08`) | `fa732b7`, `make ooc-vec` |
+| Sequencer out of context, with the rho decision and swap | 67 MHz | 68.53 / 69.67 MHz with the stop signal and the RUN_START hold (71.27 / 70.23 at `5f2e588`) | `fa732b7`, `make ooc-vec` |
 | Rho change in the periodic loop against the model's closed loop | every word, norm, COMMAND and period_valid | `periodrho_n2m1h4`: 8 periods, 10 swaps, 3,661 checks; `periodrho_full_n9m3h37`: 10 periods, a decision in period 0 swapped at an iteration end of period 5, 60,029 checks; 0 mismatches | `75371bc`, `make tb-period-rho`, `make tb-period-rho-full` |
 | Refactorization requests that meet a run | the specification's outcome, words equal to the model | an ECC single error inside the periodic loop, FACTORIZE before, in and after `solve_start`, a factor done in a periodic run's start-up: 4 periods, 1,374 checks, 0 mismatches; START and STEP at every lead around `done` in host runs (`swap_startup`); 17 of 17 planted periodic-rho faults | `243ca43`, `make tb-period-rho-events`, `make tb-refctl`, `make tb-period-rho-planted` |
 | Refactorization control against the model | every word across swaps | `small_n4m2h8`: FACTORIZE from reset, a rho swap at iteration 35 of a run, an idle swap, an ECC repair, a double-error stop and repair, a core reset in mid-run; 24,523 checks, 0 failed; 10 planted faults caught | `5f2e588`, `make tb-refactor-ctl` |
-| Solve lane out of context | 67 MHz | 79.33 / 74.57 MHz | `2cb3002`, `runs/lane-size.md` |
+| Solve lane out of context | 67 MHz | 79.47 MHz on seed 1 (79.33 / 74.57 at `2cb3002`) | `fa732b7`, `make ooc-lane`, `runs/lane-size.md` |
 | CPU core and complex out of context | 67 MHz | core 90.2 / 84.5 MHz with the `time` read path and the register file in `mem_dist`; complex 77.6 / 81.3 MHz at `089aa5e`, not rerun | `0c67e7a`, `runs/ooc-cpu.md` |
 | Motor I/O out of context | core 67, adc 133, osc 33 MHz | core 104.6 to 104.9, adc 189 to 222, osc 233 to 252 MHz on three seeds | `da82714`, `doc/motor_io.rst` |
 | MAC out of context | eth 167, core 67 MHz | eth_tx 171.7 to 186.4, eth_rx 168.4 to 184.2, core 114.6 to 128.4 MHz on seeds 1 to 4 (eth_tx 150.1 to 167.7 on six seeds before the TX buffer's output register) | `d907834`, `make mac-ooc`, `doc/ethernet.rst` |
@@ -121,20 +121,24 @@ run records.
 | Firmware period on the CPU complex | state before the deadline, PWM before the boundary | STATE_COMMIT at cycle 3,486 to 3,492 of 8,192, last PWM write at 99,166 to 99,184 | `e58765b`, `make fw-rtl` |
 | ADC-to-PWM latency | one fixed count | 100,000 core cycles in every valid period, held period unchanged | `d4738cc`, `make iotest` |
 | Kill time, each cause to the pins | within 1 us | fault inputs and lock 0 ns, oscillator monitor 375.9 ns with lock held, core clock monitor 480 ns, FORCE 100 ns, KILL_LIMIT 120 ns (zero-delay simulation); fault pins to PWM pads 11.0 to 12.4 ns routed without the solver | `d4738cc`, `make iotest`; `bf1b0ff`, `runs/pnr-6.md` |
-| Trace rates over 100 ms | 80 MB/s write with 40 MB/s read within 70% of 200 MB/s, ring 100 ms | 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms; the same with the CK# enable register | `ca710d6` and `25385a3`, `make trace-full` |
+| Trace rates over 100 ms | 80 MB/s write with 40 MB/s read within 70% of 200 MB/s, ring 100 ms | 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms | `fa732b7`, `make trace-full` |
 | MAC at line rate | min and max frames, bad CRC, 100 ppm, PAUSE both ways, resets of any length | 13 of 13 cases pass, and 13 of 13 at ten times the traffic; PAUSE holds a flood without a loss; frames on the TX pins the same cycle for cycle before and after the output register and with either wrapper set | `b3bdddf`, `make mac-test`, `make mac-test-long`, `make mac-wire` |
 | ASIC and FPGA wrapper traces | identical | identical at the top level and in the CPU testbench (24 programs) | `make tb-compare-wrappers`, `make cpu-check` in CI |
 | RTL line coverage, every testbench merged | 90% | 98.7% (4,938 of 5,001 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100% (93.3%, 68.2% and 33.3% without them at `8d56204`) | `8d481ab`, `make coverage` |
 | Four-state run, control outputs after reset | no X or Z | none | `make tb-icarus` in CI |
-| Netlist smoke test | passes | passes on `small_n2m1h4`, 1,057 checks and every result word the same as the model's, with the block RAM model's output register in | `a1fc109`, `make tb-netlist` |
-| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace, 51 MAC (`b3bdddf`), 45 CPU faults outside CI | `tests/mutations.tsv` |
-| CI on a clean clone with an empty HOME | under 20 minutes | passed in 921 s, and in 846 to 1,003 s on the commits before it (`.ci/run` at raised priority on a machine shared with other builds); an earlier run failed when the shared disk filled | `16da3fe` |
-| Logic | 54,000 LUT4 for the whole design | 71,403 logic cells packed with every unit in (85%); run 5 placed 69,573 without the engine | `38bdee9` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
-| Block RAMs | 146 estimated | 204 of 208 packed | `38bdee9`, `doc/sizes.rst` |
-| Multipliers | 92 | 76 packed | `38bdee9`, `doc/sizes.rst` |
+| Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `fa732b7`, `make tb-netlist` |
+| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (both at `fa732b7`), 45 CPU faults outside CI; 7 of 8 top-level fault rows at `fa732b7`, one no longer matching its line (known issue 19); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
+| CI on a clean clone with an empty HOME | under 20 minutes | passed in 433 s with the corner cases and the reset and memory checks in (`.ci/run` at raised priority; 846 to 1,003 s on earlier commits on another machine) | `fa732b7` |
+| Logic | 54,000 LUT4 for the whole design | 72,604 logic cells packed with every unit in (86%); 70,731 at `c964349` before the mends and the wrapped memories; run 5 placed 69,573 without the engine | `fa732b7` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
+| Block RAMs | 146 estimated | 204 of 208 packed | `fa732b7`, `doc/sizes.rst` |
+| Multipliers | 92 | 76 packed | `fa732b7`, `doc/sizes.rst` |
 | Full-size place and route | every clock met, hold too, on the committed seed and one of three others | not met: run 4 stalled near 12,300 overused wires at 74%, run 5 near 37,000 at 83%; core 29 to 41 MHz after placement | `4594d1c`, `4ee434a`, `runs/pnr-4.md`, `runs/pnr-5.md` |
-| Place and route without the solver | every other clock met, crossings within bounds, kill path routed | every clock met on four seeds (usb 74.60 to 88.45 MHz against 60, core 61.60 to 65.75 against 50, hram 108.59 to 124.53 against 100), every crossing within its bound, fault pins to PWM pads 11.0 to 12.4 ns routed; solver replaced by a stand-in, device 13% full | `bf1b0ff`, `make pnr-standin`, `runs/pnr-6.md` |
+| Place and route without the solver | every other clock met, crossings within bounds, kill path routed | every clock met on four seeds (core 64.71 to 69.63 MHz against 50, usb 73.93 to 81.06 against 60, hram 106.87 to 123.84 against 100, eth_tx 128.73 to 160.80 against 125), every crossing within its bound, fault pins to PWM pads 11.07 to 11.47 ns routed; solver replaced by a stand-in, device 15% full | `fa732b7`, `make pnr-standin`, `runs/pnr-7.md` (run 6 at `bf1b0ff`, `runs/pnr-6.md`) |
 | Pins | every port with its pin and I/O standard | 80 of 80, banks and clock pins checked | `make pins-check` in CI |
+| Corner cases at the top level | each fails on the RTL before its mend and passes after | 8 cases in CI (`make tb-corner`): a new schedule after a run, a filler's L word in the bring-up and the engine flow, a stop at a phase boundary and its recovery, the period controller's l write, one PAUSE per XOFF change, the LOSS count behind a held packet, RUN_END after every run; each failed on `df3cbd7` and passes | `fa732b7`, `doc/verification.rst` |
+| Resets that assert under a running reader | none | 16 findings in the trace FIFOs on `df3cbd7`, none open at `fa732b7`; 24 findings waived on reading the RTL, each with its reason in `doc/clocks.rst` | `fa732b7`, `make reset-check` in CI |
+| Memories outside the wrappers | none | 14 arrays (refactorization queues, clock-crossing FIFO storage, host buffers) on `df3cbd7`, 153 of 313 LUT RAM cells; none at `fa732b7` | `fa732b7`, `make mem-check` in CI |
+| Host port frames through the assembled design | the rate table of `doc/host.rst` | MAC window 1,029 and 1,026 usb clocks for 256-word write and read frames, CPU SRAM window 1,191 and 1,225 | `fa732b7`, `make host-frames` |
 | Protocol models | no error within five minutes | trace ring 1,021,830 states in 28 s, factor handoff 18,896 states in 4 s | `make model` |
 
 ## Known issues
@@ -153,7 +157,9 @@ Each item is open, with its reason.
    unchecked, and so are the three places the requirements name as hard to
    close. Run 6 (`runs/pnr-6.md`) routes every unit but the solver on four
    seeds with every clock met and every crossing within its bound, on a
-   device 13% full. nextpnr-ecp5 checks no hold time. A floorplan with region constraints (`fpga/floorplan.py`) did not
+   device 13% full, and run 7 (`runs/pnr-7.md`) does the same at `fa732b7`
+   with the RTL mends of the corner cases in, device 15% full. The mends
+   inside the solver therefore have out-of-context figures only. nextpnr-ecp5 checks no hold time. A floorplan with region constraints (`fpga/floorplan.py`) did not
    converge with the static placer, and a lower HeAP density made the wire
    longer. The cause is size (item 2).
 2. **Logic is over budget.** The vector slices are 8 x 3,575 = 28,600
@@ -239,3 +245,39 @@ Each item is open, with its reason.
     cycles.
 14. **Host load time.** A structure entry needs its high word written before
     its low word, so every structure word is a one-word frame.
+15. **Reset check waivers.** `make reset-check` waives 24 findings on a
+    reading of the RTL (domain-state copies acted on only at their rise,
+    the MAC's one-flop reset views, settings taken only while the
+    transmitter is disabled, independent flags in one synchronizer, the
+    kill causes cleared on the osc clock too). Each waiver and its reason is
+    in `doc/clocks.rst`. A one-bit `cdc_sync2` first stage is exempt as a
+    reader, so a wrong multi-reader use behind one would not be reported.
+16. **Corner cases and their limits.** The new-schedule case rotates the
+    lanes of one schedule, which gives wrong operands but no crossbar
+    collision, and compares the second iteration, because at iteration 0
+    every column a lane starts on holds 0 and a wrong read changes nothing.
+    The period controller's l write case uses N 3, M 1, H 3, because at
+    N 2, M 1, H 2 no slice holds a second window row next to the label
+    whose request goes stale. The RUN_START that a start in the cycle after
+    a run's RUN_END used to lose has no top-level case, only a bench of the
+    sequencer alone outside the tree. A stop during a slice's backward
+    phase is not exercised. Several precondition and time-out checks of the
+    corner cases were not seen to fail (`doc/verification.rst`).
+17. **Trace event queue.** The solver's events pass an 8-entry queue, which
+    takes the longest burst the sequencer gives (eight events in
+    consecutive cycles). A long run of FAULT events from double errors in
+    many consecutive cycles can still overrun it. Those losses are counted
+    in LOSS markers (`doc/trace.rst`).
+18. **Left-over ECC pulse at a stop.** If a lane were still streaming when a
+    run stops, a queued second corrected-error pulse could stay high and be
+    counted in every later cycle of the lane's clock. After the gap mend
+    only a configuration that does not match the loaded schedule reaches
+    that state. Closing it needs a new `factor_store` port.
+19. **Planted-fault rows that no longer match.** `params_while_busy` in
+    `tests/cases/fault_planted.tsv` no longer finds its line, so
+    `make tb-faults-planted` fails on it (7 of 8 rows caught at `fa732b7`),
+    and rows of the period-loop and coverage tables have the same fault.
+20. **Engine timing margin.** With its queues in `mem_sdp`, the
+    refactorization engine meets 67 MHz out of context at 67.01 and 68.27
+    MHz on seeds 1 and 2 (`fa732b7`), with almost nothing to spare on
+    seed 1.
