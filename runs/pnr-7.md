@@ -17,7 +17,10 @@ make bit-standin SEED=1
 
 yosys 0.69 `synth_ecp5` (`fpga/synth.ys`), nextpnr-ecp5 with `--placer
 static --router router2`, four seeds side by side. Router2 took about 30 s
-per seed.
+per seed. The placement picture (`runs/pnr-7-placement.png`) is seed 1: the
+CPU complex in green, the trace unit in orange, the MAC in purple and the
+host bridge in blue. `make bit-standin SEED=1` packed seed 1 into a
+compressed bitstream of 532,250 bytes, which was not loaded on a board.
 
 | Resource | Run 6c | Run 7 | Device |
 | --- | --- | --- | --- |
