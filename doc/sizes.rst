@@ -89,13 +89,14 @@ CPU complex with motor I/O          4,500     5,000   4,903
 Ethernet MAC                        2,500     2,750   2,353
 HyperRAM controller and trace       4,000     4,400   2,870
 Host bridge and register bus        1,000     1,100   639 for the bridge
-Whole design                        44,500    54,000  71,403 packed, every
+Whole design                        44,500    54,000  72,604 packed, every
                                                       unit in
 ==================================  ========  ======  =======================
 
 The whole-design figure is nextpnr's TRELLIS_COMB count after packing
-(``make pack``, in CI) at commit 38bdee9, 85% of the device's 83,640, with
-every unit in and every memory in the wrappers. It was 68,851 at commit
+(``make pack``, in CI) at commit fa732b7, 86% of the device's 83,640, with
+every unit in and every memory in the wrappers. It was 71,403 at commit
+38bdee9 before the lane, slice, trace and MAC mends, 68,851 at commit
 0da549d before the refactorization engine's speed-up, and 70,731 at commit
 c964349 before the engine's queues, the clock-crossing FIFOs and the host
 buffers went through the wrappers. Run 5 placed 69,573 without the engine

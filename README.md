@@ -166,9 +166,10 @@ Each item is open, with its reason.
    LUT4 equivalents in hierarchical synthesis against 13,600, after two
    size passes (`runs/vector-engine.md`), and the lanes with the crossbar
    19,887 (17,615 synthesized flat) against 17,000
-   (`runs/lane-size.md`). With every unit in, the design packs to 71,403
-   logic cells (85%) at `38bdee9`, 17,403 (32%) above the 54,000 budget
-   and 26,903 above the 44,500 estimate. See `doc/sizes.rst`.
+   (`runs/lane-size.md`), 18,225 flat at `1f5f788` with the port select,
+   filler and stop mends. With every unit in, the design packs to 72,604
+   logic cells (86%) at `fa732b7`, 18,604 (34%) above the 54,000 budget
+   and 28,104 above the 44,500 estimate. See `doc/sizes.rst`.
 3. **Refactorization control, meeting cases at short size only.** A rho
    change inside the periodic loop is compared with the model's closed
    loop at short size (`make tb-period-rho`) and at full size over 10
