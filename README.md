@@ -114,8 +114,8 @@ run records.
 | Refactorization control against the model | every word across swaps | `small_n4m2h8`: FACTORIZE from reset, a rho swap at iteration 35 of a run, an idle swap, an ECC repair, a double-error stop and repair, a core reset in mid-run; 24,523 checks, 0 failed; 10 planted faults caught | `5f2e588`, `make tb-refactor-ctl` |
 | Solve lane out of context | 67 MHz | 79.47 MHz on seed 1 (79.33 / 74.57 at `2cb3002`) | `fa732b7`, `make ooc-lane`, `runs/lane-size.md` |
 | CPU core and complex out of context | 67 MHz | core 90.2 / 84.5 MHz with the `time` read path and the register file in `mem_dist`; complex 77.6 / 81.3 MHz at `089aa5e`, not rerun | `0c67e7a`, `runs/ooc-cpu.md` |
-| Motor I/O out of context | core 67, adc 133, osc 33 MHz | core 104.6 to 104.9, adc 189 to 222, osc 233 to 252 MHz on three seeds | `da82714`, `doc/motor_io.rst` |
-| MAC out of context | eth 167, core 67 MHz | eth_tx 171.7 to 186.4, eth_rx 168.4 to 184.2, core 114.6 to 128.4 MHz on seeds 1 to 4 (eth_tx 150.1 to 167.7 on six seeds before the TX buffer's output register) | `d907834`, `make mac-ooc`, `doc/ethernet.rst` |
+| Motor I/O out of context | core 67, adc 133, osc 33 MHz | core 99.0 to 104.7, adc 211.6 to 224.4, osc 228.5 to 280.0 MHz on three seeds, with the ADC FIFOs' storage in `mem_sdp_2clk` | `fa732b7`, `make motor-ooc`, `doc/motor_io.rst` |
+| MAC out of context | eth 167, core 67 MHz | eth_tx 171.0 to 184.6, eth_rx 164.96 (seed 1, not met) to 189.7, core 118.1 to 134.5 MHz on seeds 1 to 4 with the PAUSE FIFO's storage in `mem_sdp_2clk`; 171.7 to 186.4, 168.4 to 184.2 and 114.6 to 128.4 at `d907834` before it | `fa732b7`, `make mac-ooc`, `doc/ethernet.rst` |
 | Trace unit out of context | hram 133, core 67, usb 80 MHz | hram 153 / 154, core 77 / 88, usb 105 / 113 MHz | `d907834`, `make trace-ooc`, `doc/trace.rst` |
 | CPU against the instruction-set model | every retire record | 22 directed programs and random streams in CI; 2,071,033 records in `cpu-long`, 0 mismatches | `ca710d6`, `make cpu-check` |
 | Firmware period on the CPU complex | state before the deadline, PWM before the boundary | STATE_COMMIT at cycle 3,486 to 3,492 of 8,192, last PWM write at 99,166 to 99,184 | `e58765b`, `make fw-rtl` |
@@ -213,10 +213,14 @@ Each item is open, with its reason.
 7. **Warm start.** It saves at most about one iteration at full size,
    because the unshifted duals are one stage out of step with the moving
    reference (`runs/accuracy.md`).
-8. **MAC timing margin.** With the TX buffer read through the block RAM's
-   output register, eth_tx meets 167 MHz out of context on seeds 1 to 4,
-   with 0.4% to spare on seed 1 (167.7 MHz). Seeds 5 and 6 were not run
-   again (`doc/ethernet.rst`).
+8. **MAC timing margin.** Out of context at `fa732b7`, eth_rx reaches
+   164.96 MHz on seed 1 against the 167 MHz that leaves a third of margin
+   (175.0 to 189.7 on seeds 2 to 4). Its worst path runs through two carry
+   chains of the receiver (6.06 ns, 3.57 ns of it routing), logic that
+   did not change in this round. The PAUSE FIFO's storage moved into a
+   wrapper, which changed the netlist and the placement. In context, run 7
+   gives eth_rx 157.65 to 173.19 MHz against 125. eth_tx meets 167 MHz on
+   seeds 1 to 4, and seeds 5 and 6 were not run again (`doc/ethernet.rst`).
 9. **HyperRAM read capture.** The read capture uses the system clock and
    has no timing margin on the assumed figures. Capture on RWDS needs a
    change of the DDR cells at the top level (`doc/trace.rst`). The trace
