@@ -24,8 +24,9 @@ PLANT_DIR     := $(BUILD)/verif/planted
 PLANT_JOBS    ?= 3
 PLANT_PATCH   := import sys; name, table, root = sys.argv[1:]; \
   row = [l.rstrip("\n").split("\t") for l in open(table) if l.startswith(name + "\t")][0]; \
+  row = [field.replace("\\n", "\n") for field in row]; \
   path = root + "/" + row[1]; text = open(path).read(); \
-  sys.exit("original text not found in " + row[1]) if text.count(row[2]) < 1 else None; \
+  sys.exit("original text not found once in " + row[1]) if text.count(row[2]) != 1 else None; \
   open(path, "w").write(text.replace(row[2], row[3])); print(row[4], row[5])
 
 .PHONY: tb-faults-planted
