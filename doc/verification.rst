@@ -1104,6 +1104,26 @@ first when it is missing or out of date, or reads the netlist that you give in
 behavioural clock models (``pll``, ``osc_internal``) are read as black boxes,
 because yosys cannot parse them, and they hold no memory.
 
+Planted-fault tables
+--------------------
+
+Every planted fault is found by its original text, which must occur exactly
+once in its file. When a line is renamed, moved or rewritten, you edit the
+row so that the same change of the same logic follows it. Where the logic is
+gone, the row stays as a comment that gives the reason. A row that matches
+twice is widened to its own line, or to the lines around it with ``\n``.
+
+``make planted-tables`` runs ``tools/planted_tables.py``, which reads the
+tables under ``tests/`` and the fault lists kept in the planting scripts
+(``tb/period_loop_planted.py``, ``tb/period/planted.py``,
+``tb/periodrho/periodrho_planted.py``, ``tb/refactor/run_swap.py``,
+``tests/cpu/plant.py`` and ``tools/plant_static.py``). It prints one line for
+each table and one ``STALE`` line for each row found zero or several times,
+and fails if there is any. It runs in under a second and builds nothing.
+Rows that change a generated log or only add plusargs have no source line
+and are counted apart. ``tests/mutations.tsv`` is matched on whole lines,
+because ``tools/mutate.py`` follows a moved line by its text.
+
 Netlist smoke test
 ------------------
 

@@ -83,6 +83,7 @@ synthesizes and packs the whole design, and plants the faults listed in
 | `make tb-period-rho-full`, `make tb-period-rho-planted` | a rho change inside the periodic loop at full size, planted faults (outside CI) |
 | `make tb-period-rho-events` | refactorization requests that meet a periodic solve start, an iteration start or a run's start-up (in CI) |
 | `make tb-refctl-full`, `make tb-refctl-planted`, `make tb-refactor-ctl-planted` | a rho change at full size through the host port, planted faults of the refactorization control (outside CI) |
+| `make planted-tables` | every planted-fault row found exactly once in its file, in under a second |
 | `make coverage`, `make cov-planted` | line coverage of every testbench merged over the FPGA build, planted faults of the coverage cases (outside CI) |
 | `make vec-size`, `make lane-size` | vector slice and lane group size against their budgets (outside CI) |
 | `make ooc-lane`, `make ooc-vec`, `make host-ooc`, `make ooc-cpu`, `make motor-ooc`, `make mac-ooc`, `make trace-ooc`, `make ooc-fp` | out-of-context timing of each unit |
