@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planted-fault tables whose original text no longer matches its file once."""
+"""Planted-fault rows against their files"""
 
 import argparse
 import ast
@@ -11,8 +11,9 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-def unescape(text):
-    return text.replace("\\n", "\n").replace("\\t", "\t")
+def unescape(text, tabs=False):
+    text = text.replace("\\n", "\n")
+    return text.replace("\\t", "\t") if tabs else text
 
 
 def tsv_rows(path):
@@ -31,8 +32,9 @@ def literal(path, name):
     raise ValueError(f"{path}: no literal {name}")
 
 
-# readers, one for each table layout; each yields (name, file, [texts], how)
-# where how is "text" (substring count), "line" (whole lines) or "regex"
+# Each reader yields the name, file, original texts and match kind of a row.
+# A "line" row must equal whole lines, a "regex" row is a pattern, and a
+# "text" row is counted as a substring.
 
 def read_mutations(path):
     with open(path) as handle:
@@ -62,7 +64,7 @@ def read_refctl(path):
             raise ValueError(f"{path}:{number}: expected 7 fields, found {len(fields)}")
         name, kind, target, original = fields[:4]
         if kind == "rtl":
-            yield name, target, [unescape(original)], "text"
+            yield name, target, [unescape(original, tabs=True)], "text"
         else:
             yield name, None, [], kind
 
