@@ -5,7 +5,7 @@
 # checks that need no synthesis
 test-fast: lint vec-check sched-check sched-reject pytest tb-short tb-faults tb-compare-wrappers tb-icarus top-check wrap-equiv \
            cpu-check fw-period fw-rtl iotest-short trace-test tracetest-lint mac-test-ci tb-refactor-ctl tb-refctl host-rate \
-           tb-corner reset-check reset-check-planted
+           tb-corner reset-check reset-check-planted planted-tables
 
 # The whole suite that .ci/run calls. Synthesis and packing are the longest
 # chain, so the planted faults run beside them rather than after.
