@@ -1844,7 +1844,7 @@ pass, and ``io_pwm`` reaches the ``PWM_DEADTIME`` write.
 Lines not reached
 ~~~~~~~~~~~~~~~~~
 
-These 63 lines stay in the denominator.
+These 67 lines stay in the denominator.
 
 ===================================  =====  ========================================================
 Lines                                Count  Reason
@@ -1858,23 +1858,23 @@ Lines                                Count  Reason
 ``host_response.v`` 131,
 ``period_ctl.v`` 533, 534,
 ``refactor.v`` 1335, 1336
-``trace_hram.v`` 167 to 170, 371,    9      read data framed half a clock late, a read error on a
-380, 391 to 393                             wrong RWDS pattern, and a burst that the memory does not
+``trace_hram.v`` 173 to 176, 382,    9      read data framed half a clock late, a read error on a
+391, 402 to 404                             wrong RWDS pattern, and a burst that the memory does not
                                             return. The HyperRAM model always returns aligned,
                                             complete bursts
-``sequencer.v`` 603 to 606, 692,     8      a periodic solve that cannot fit its first iteration, a
-693, ``period_ctl.v`` 494, 495              periodic start refused by a running solve, and a host
+``sequencer.v`` 612 to 615, 713,     8      a periodic solve that cannot fit its first iteration, a
+714, ``period_ctl.v`` 494, 495              periodic start refused by a running solve, and a host
                                             solve at the state deadline. The closed-loop and
                                             periodic rho cases drive the period path without
                                             meeting them
 ``host_master.v`` 98, 99,            3      the link dropping while a write frame waits for its next
 ``host_response.v`` 228                     word, and trace readout through the host port, which the
                                             top-level testbench does not read
-``sequencer.v`` 248, 249             2      host reads of ``ADAPT`` and ``RHO_RANGE``. The benches
+``sequencer.v`` 249, 250             2      host reads of ``ADAPT`` and ``RHO_RANGE``. The benches
                                             write both registers and never read them back
 ``refactor.v`` 1420, 1421            2      host read of ``REF_CYCLES``, which no bench makes
 ``refactor.v`` 638,                  2      the count of corrected events saturating, at 15 in the
-``factor_store.v`` 303                      engine and at 7 in a store. The engine adds up to three
+``factor_store.v`` 306                      engine and at 7 in a store. The engine adds up to three
                                             events a cycle and a store two, and the count drains by
                                             one a cycle, so corrected words must be read back to
                                             back for at least eight cycles (seven in a store). The
@@ -1883,8 +1883,14 @@ Lines                                Count  Reason
 ``eth_rx.v`` 253, 315                2      a byte other than preamble before the SFD, and no room
                                             left for the last partial word of a frame
 ``adc_port.v`` 139, 140              2      a sample set arriving after its release
-``sequencer.v`` 153                  1      both operands negative, while the norm operand is never
+``sequencer.v`` 705 to 707           3      the RUN_START of a start taken in the cycle that reports
+                                            the previous run's end, which no bench times
+``sequencer.v`` 154                  1      both operands negative, while the norm operand is never
                                             negative
+``trace_packer.v`` 430               1      a solver event that arrives as the held one is taken
+                                            while another waits in the queue, which needs three
+                                            events within one pick. The coverage run does not
+                                            include the corner cases
 ===================================  =====  ========================================================
 
 Of the 5 engine lines, the ``default`` arm cannot be reached. The

@@ -125,10 +125,10 @@ run records.
 | Trace rates over 100 ms | 80 MB/s write with 40 MB/s read within 70% of 200 MB/s, ring 100 ms | 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms | `fa732b7`, `make trace-full` |
 | MAC at line rate | min and max frames, bad CRC, 100 ppm, PAUSE both ways, resets of any length | 13 of 13 cases pass, and 13 of 13 at ten times the traffic; PAUSE holds a flood without a loss; frames on the TX pins the same cycle for cycle before and after the output register and with either wrapper set | `b3bdddf`, `make mac-test`, `make mac-test-long`, `make mac-wire` |
 | ASIC and FPGA wrapper traces | identical | identical at the top level and in the CPU testbench (24 programs) | `make tb-compare-wrappers`, `make cpu-check` in CI |
-| RTL line coverage, every testbench merged | 90% | 98.7% (4,938 of 5,001 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100% (93.3%, 68.2% and 33.3% without them at `8d56204`) | `8d481ab`, `make coverage` |
+| RTL line coverage, every testbench merged | 90% | 98.7% (5,002 of 5,069 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100%, every lane, slice and crossbar line | `fa732b7`, `make coverage` |
 | Four-state run, control outputs after reset | no X or Z | none | `make tb-icarus` in CI |
 | Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `fa732b7`, `make tb-netlist` |
-| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (both at `fa732b7`), 45 CPU faults outside CI; 7 of 8 top-level fault rows at `fa732b7`, one no longer matching its line (known issue 19); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
+| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (both at `fa732b7`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 8 of 10 period-loop rows at `fa732b7` (known issue 19), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
 | CI on a clean clone with an empty HOME | under 20 minutes | passed in 433 s with the corner cases and the reset and memory checks in (`.ci/run` at raised priority; 846 to 1,003 s on earlier commits on another machine) | `fa732b7` |
 | Logic | 54,000 LUT4 for the whole design | 72,604 logic cells packed with every unit in (86%); 70,731 at `c964349` before the mends and the wrapped memories; run 5 placed 69,573 without the engine | `fa732b7` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
 | Block RAMs | 146 estimated | 204 of 208 packed | `fa732b7`, `doc/sizes.rst` |
@@ -232,10 +232,10 @@ Each item is open, with its reason.
     are two flops long in zero-delay simulation. The row stays in
     `tests/cases/mac_planted.tsv` as a comment with that reason.
 11. **Coverage outside CI.** `make coverage` merges every bench, the
-    refactorization engine's own included, to 98.7% of the RTL lines (4,938
-    of 5,001), above 90%. It takes about 16 minutes from an empty build
+    refactorization engine's own included, to 98.7% of the RTL lines (5,002
+    of 5,069 at `fa732b7`), above 90%. It takes about 16 minutes from an empty build
     folder and 3 to 5 minutes once the testbenches are built, so it and its
-    directed cases (`tb/tb_cov.vh`) run outside CI. The 63 lines not reached
+    directed cases (`tb/tb_cov.vh`) run outside CI. The 67 lines not reached
     are listed in `build/coverage/uncovered.txt` with their reasons in
     `doc/verification.rst`. Five are in `refactor.v`: a `default` arm that
     cannot be reached, a `REF_CYCLES` read and the saturation of the
@@ -279,10 +279,14 @@ Each item is open, with its reason.
     counted in every later cycle of the lane's clock. After the gap mend
     only a configuration that does not match the loaded schedule reaches
     that state. Closing it needs a new `factor_store` port.
-19. **Planted-fault rows that no longer match.** `params_while_busy` in
-    `tests/cases/fault_planted.tsv` no longer finds its line, so
-    `make tb-faults-planted` fails on it (7 of 8 rows caught at `fa732b7`),
-    and rows of the period-loop and coverage tables have the same fault.
+19. **Period-loop planted faults missed.** `make tb-period-loop-planted`
+    catches 8 of 10 at `fa732b7`. `host_ignores_side` is missed because the
+    host's reads use slice memory 2 and the `l` requests memories 1 and 3,
+    so the collision has no visible effect (`doc/period.rst`).
+    `start_bound_too_early` is missed because the testbench checks only that
+    a solve starts no later than its bound, and every solve starts about
+    190 cycles before it, so no case meets the bound. Both are gaps in the
+    cases, not equivalent faults (`runs/planted-tables.md`).
 20. **Engine timing margin.** With its queues in `mem_sdp`, the
     refactorization engine meets 67 MHz out of context at 67.01 and 68.27
     MHz on seeds 1 and 2 (`fa732b7`), with almost nothing to spare on
