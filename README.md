@@ -123,13 +123,13 @@ run records.
 | ADC-to-PWM latency | one fixed count | 100,000 core cycles in every valid period, held period unchanged | `d4738cc`, `make iotest` |
 | Kill time, each cause to the pins | within 1 us | fault inputs and lock 0 ns, oscillator monitor 375.9 ns with lock held, core clock monitor 480 ns, FORCE 100 ns, KILL_LIMIT 120 ns (zero-delay simulation); fault pins to PWM pads 11.0 to 12.4 ns routed without the solver | `d4738cc`, `make iotest`; `bf1b0ff`, `runs/pnr-6.md` |
 | Trace rates over 100 ms | 80 MB/s write with 40 MB/s read within 70% of 200 MB/s, ring 100 ms | 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms | `fa732b7`, `make trace-full` |
-| MAC at line rate | min and max frames, bad CRC, 100 ppm, PAUSE both ways, resets of any length | 13 of 13 cases pass, and 13 of 13 at ten times the traffic; PAUSE holds a flood without a loss; frames on the TX pins the same cycle for cycle before and after the output register and with either wrapper set | `b3bdddf`, `make mac-test`, `make mac-test-long`, `make mac-wire` |
+| MAC at line rate | min and max frames, bad CRC, 100 ppm, PAUSE both ways, resets of any length | 13 of 13 cases pass, and 13 of 13 at ten times the traffic; PAUSE holds a flood without a loss; frames on the TX pins the same cycle for cycle as at the reference commit and with either wrapper set | `fa732b7`, `make mac-test`, `make mac-test-long`, `make mac-wire` |
 | ASIC and FPGA wrapper traces | identical | identical at the top level and in the CPU testbench (24 programs) | `make tb-compare-wrappers`, `make cpu-check` in CI |
 | RTL line coverage, every testbench merged | 90% | 98.7% (5,002 of 5,069 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100%, every lane, slice and crossbar line | `fa732b7`, `make coverage` |
 | Four-state run, control outputs after reset | no X or Z | none | `make tb-icarus` in CI |
 | Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `fa732b7`, `make tb-netlist` |
-| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (both at `fa732b7`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 8 of 10 period-loop rows at `fa732b7` (known issue 19), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
-| CI on a clean clone with an empty HOME | under 20 minutes | passed in 433 s with the corner cases and the reset and memory checks in (`.ci/run` at raised priority; 846 to 1,003 s on earlier commits on another machine) | `fa732b7` |
+| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (these and the 100 of 101 rerun at `fa732b7`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 8 of 10 period-loop rows at `fa732b7` (known issue 19), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
+| CI on a clean clone with an empty HOME | under 20 minutes | passed in 512 s, and in 433 s at `fa732b7`, with the corner cases, the reset, memory and planted-table checks in (`.ci/run` at raised priority; 846 to 1,003 s on earlier commits on another machine) | `07c0986` |
 | Logic | 54,000 LUT4 for the whole design | 72,604 logic cells packed with every unit in (86%); 70,731 at `c964349` before the mends and the wrapped memories; run 5 placed 69,573 without the engine | `fa732b7` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
 | Block RAMs | 146 estimated | 204 of 208 packed | `fa732b7`, `doc/sizes.rst` |
 | Multipliers | 92 | 76 packed | `fa732b7`, `doc/sizes.rst` |
@@ -140,7 +140,7 @@ run records.
 | Resets that assert under a running reader | none | 16 findings in the trace FIFOs on `df3cbd7`, none open at `fa732b7`; 24 findings waived on reading the RTL, each with its reason in `doc/clocks.rst` | `fa732b7`, `make reset-check` in CI |
 | Memories outside the wrappers | none | 14 arrays (refactorization queues, clock-crossing FIFO storage, host buffers) on `df3cbd7`, 153 of 313 LUT RAM cells; none at `fa732b7` | `fa732b7`, `make mem-check` in CI |
 | Host port frames through the assembled design | the rate table of `doc/host.rst` | MAC window 1,029 and 1,026 usb clocks for 256-word write and read frames, CPU SRAM window 1,191 and 1,225 | `fa732b7`, `make host-frames` |
-| Protocol models | no error within five minutes | trace ring 1,021,830 states in 28 s, factor handoff 18,896 states in 4 s | `make model` |
+| Protocol models | no error within five minutes | trace ring 1,021,830 states in 19 s, factor handoff 18,896 states in 2 s | `fa732b7`, `make model` |
 
 ## Known issues
 
