@@ -20,7 +20,7 @@ mutants:
 # every result recorded in runs/, from committed files, outside CI. Every
 # step runs even when an earlier one fails, and the target fails if any did.
 RELEASE_STEPS := test model \
-  cases-full tb-full tb-refactor-full tb-period-loop-long dpref-small dpref-full \
+  cases-full tb-full tb-refactor-full tb-period-loop-long tb-period-loop-margin dpref-small dpref-full \
   tb-refctl-full tb-period-rho-full tb-faults-planted tb-refactor-ctl-planted tb-refctl-planted tb-period-rho-planted tb-period-loop-planted period-planted \
   cpu-long cpu-plant iotest iotest-planted trace-full trace-planted \
   mac-test mac-test-long mac-planted host-frames tb-netlist fp-soak coverage cov-planted \

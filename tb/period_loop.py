@@ -129,6 +129,8 @@ def main(argv=None):
     parser.add_argument("--no-norms", action="store_true", help="leave PRIM_NORM and DUAL_NORM unchecked")
     parser.add_argument("--l-per-period", type=int,
                         help="l positions read per period, in turn (default: all)")
+    parser.add_argument("--l-writes", type=int, default=0,
+                        help="host writes of l per period while the stream runs")
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args(argv)
 
@@ -232,6 +234,16 @@ def main(argv=None):
             p = label[row]
             return regmap.slice_word(p % 8, p // 8, regmap.WORD[word])
 
+        # window positions of the slice that takes the most l requests
+        positions = (h + 1) * n
+        slices = [label[i] % 8 for i in range(positions)]
+        busiest = max(range(8), key=slices.count)
+        aimed = [i for i in range(positions) if slices[i] == busiest]
+        l_writes = [aimed[k % len(aimed)] for k in range(args.l_writes)]
+        if l_writes:
+            log(f"host writes l of positions {' '.join(map(str, l_writes))} on slice {busiest} "
+                f"while the stream runs")
+
         # set up: MAX_ITER out of the way, dimensions, labels and row map.
         # DIMS and LOAD need the controller idle, which it is from the end of
         # its work in a period to the next boundary.
@@ -274,6 +286,12 @@ def main(argv=None):
             row = loop[p]
             act(OP_PERIOD, value=p)
 
+            # l of this period into the slice that the stream writes, on the
+            # memory port of its l writes. The stream writes the same value,
+            # so the result does not depend on the order.
+            for i in l_writes:
+                write(slice_word(i, "l"), words[p][("l", i)])
+
             # h of the last period, read while the l stream runs so that the
             # accesses meet the controller's slice requests
             if p > 0:
@@ -298,7 +316,6 @@ def main(argv=None):
             # l of this period once the stream is over. A large window is
             # read in turn, because every read must end before the solve
             # takes the slices.
-            positions = (h + 1) * n
             act(OP_CYCLE, value=max(period["sample_release"], stream_end))
             count = min(args.l_per_period or positions, positions)
             for j in range(count):

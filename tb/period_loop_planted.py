@@ -12,7 +12,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # period file actions and the system SCRATCH register
-OP_CHECK, OP_PERIOD, OP_CYCLE = 2, 4, 10
+OP_WRITE, OP_CHECK, OP_PERIOD, OP_CYCLE = 1, 2, 4, 10
 SCRATCH = 0x000008
 
 # name, file, original text, planted text, line the log must show
@@ -79,8 +79,14 @@ def plant_rtl(plant, args):
                ["-Mdir", os.path.join(work, "obj"), "-o", "../tb_top"])
     if run(command, os.path.join(work, "build.log")) != 0:
         return name, "build failed"
-    return judge(name, [os.path.join(work, "tb_top")] + args.plusargs.split(),
-                 os.path.join(work, "run.log"), expected)
+
+    # the main case, then the margin case if the fault got through
+    for case, plusargs in (("main", args.plusargs), ("margin", args.margin_plusargs)):
+        result = judge(name, [os.path.join(work, "tb_top")] + plusargs.split(),
+                       os.path.join(work, f"run_{case}.log"), expected)
+        if result[1] == "caught":
+            return name, f"caught in the {case} case"
+    return result
 
 
 def judge(name, command, log_path, expected):
@@ -94,11 +100,11 @@ def judge(name, command, log_path, expected):
     return name, "caught"
 
 
-def plant_expect(args, name, op, address, field, change, expected):
+def plant_expect(args, name, op, address, field, change, expected, margin=False):
     # one expected value changed in a copy of the period file
     work = os.path.join(args.work, name)
     os.makedirs(work, exist_ok=True)
-    with open(args.period_hex) as handle:
+    with open(args.margin_hex if margin else args.period_hex) as handle:
         lines = handle.read().splitlines()
     found = None
     for index in range(1, len(lines) - 3, 4):
@@ -107,12 +113,12 @@ def plant_expect(args, name, op, address, field, change, expected):
     if found is None:
         return name, "no such action in the period file"
     lines[found + field] = f"{change(int(lines[found + field], 16)) & 0xFFFFFFFF:08X}"
-    return run_expect(args, name, work, lines, expected)
+    return run_expect(args, name, work, lines, expected, args.margin_plusargs if margin else args.plusargs)
 
 
 def plant_late_reads(args):
-    # slice reads during the stream turned into SCRATCH reads, so no host
-    # access meets a slice request
+    # slice reads and writes during the stream turned into SCRATCH accesses,
+    # so no host access meets a slice request
     name = "no_reads_in_stream"
     work = os.path.join(args.work, name)
     os.makedirs(work, exist_ok=True)
@@ -126,14 +132,16 @@ def plant_late_reads(args):
             in_stream = False
         elif in_stream and lines[index] == f"{OP_CHECK:08X}" and lines[index + 1].startswith("0020"):
             lines[index + 1:index + 4] = [f"{SCRATCH:08X}", "00000000", "00000000"]
-    return run_expect(args, name, work, lines, "no host access met a slice request")
+        elif in_stream and lines[index] == f"{OP_WRITE:08X}" and lines[index + 1].startswith("0020"):
+            lines[index + 1] = f"{SCRATCH:08X}"
+    return run_expect(args, name, work, lines, "no host access met a slice request", args.plusargs)
 
 
-def run_expect(args, name, work, lines, expected):
+def run_expect(args, name, work, lines, expected, plusargs):
     path = os.path.join(work, "period.hex")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    plusargs = [a if not a.startswith("+period=") else f"+period={path}" for a in args.plusargs.split()]
+    plusargs = [a if not a.startswith("+period=") else f"+period={path}" for a in plusargs.split()]
     return judge(name, [args.harness] + plusargs, os.path.join(work, "run.log"), expected)
 
 
@@ -142,6 +150,9 @@ def main(argv=None):
     parser.add_argument("--harness", required=True, help="testbench built from the unchanged RTL")
     parser.add_argument("--period-hex", required=True)
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--margin-hex", required=True, help="period file of the case whose solves start "
+                        "close to the latest start that the model allows")
+    parser.add_argument("--margin-plusargs", required=True)
     parser.add_argument("--verilator", required=True)
     parser.add_argument("--sources", required=True)
     parser.add_argument("--work", required=True)
@@ -149,10 +160,13 @@ def main(argv=None):
     args = parser.parse_args(argv)
     os.makedirs(args.work, exist_ok=True)
 
-    # the last COMMAND check, the last start bound and the last iteration count
+    # the last COMMAND check, the last start bound and the last iteration count. The
+    # start bound is lowered in the case with the small margin, because the
+    # solves of the main case start long before their bound.
     results = [
         plant_expect(args, "wrong_expected_command", 2, 0x1180, 2, lambda v: v ^ 1, "FAIL period"),
-        plant_expect(args, "start_bound_too_early", 8, None, 2, lambda v: v - 100, "the model allows"),
+        plant_expect(args, "start_bound_too_early", 8, None, 2, lambda v: v - 100, "the model allows",
+                     margin=True),
         plant_expect(args, "wrong_iteration_events", 8, None, 3, lambda v: v + 1, "iterations, converged"),
         plant_late_reads(args),
     ]
@@ -162,7 +176,7 @@ def main(argv=None):
         for name, result in pool.map(lambda plant: plant_rtl(plant, args), PLANTS):
             log(f"{name}: {result}")
             results.append((name, result))
-    missed = [name for name, result in results if result != "caught"]
+    missed = [name for name, result in results if not result.startswith("caught")]
     if missed:
         log(f"FAIL, not caught: {' '.join(missed)}")
         return 1
