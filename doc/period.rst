@@ -332,8 +332,9 @@ same loop with adaptive rho and the refactorization engine
 writes the host actions and the expected results. The testbench loads the
 case, writes ``DIMS``, the labels and the row map, commits the first window,
 writes ``LOAD`` and sets ``PERIODIC``. In each period it then writes
-``STATE`` and ``STATE_COMMIT`` and the steps due at the next boundary, and
-it compares these with the model:
+``l`` of three window positions while the stream runs, ``STATE`` and
+``STATE_COMMIT`` and the steps due at the next boundary, and it compares
+these with the model:
 
 * ``l`` of every window position once the stream is over, and ``h`` of the
   state and command rows of the previous period, read while the stream runs
@@ -352,10 +353,26 @@ step that causes an underrun and is then discarded, a step whose first value
 is written before the boundary of its period and the rest after it, and a
 period whose solve reaches the deadline after 240 iterations and applies the
 unconverged iterate. Every word was equal to the model's, the solve started
-at cycle 8,212 in every period, and host reads waited 43 cycles in all for
+at cycle 8,212 in every period, and host accesses waited 80 cycles in all for
 slice requests. ``make tb-period-loop-long`` runs the same test over 16
 periods with three underruns in a row (``period_loop_long_n2m1h4``, outside
 CI).
+
+The ``l`` writes go to the slice that takes the most ``l`` requests (slice 1,
+positions 1, 4 and 9), so they use memory 3 of the slice, the memory that
+the stream's ``l`` writes use. The testbench writes the model's value of
+the period, which is also the one that the stream writes, so the result
+does not depend on which write comes last.
+
+In ``period_loop_n2m1h4`` every solve starts 189 cycles before the latest
+start that gives the model's iteration count, so a wrong bound can go
+unnoticed. ``make tb-period-loop-margin`` runs the case
+``period_loop_n2m1h3`` (``H = 3``, both tolerances ``2^-12``) over 4 periods,
+outside CI, in about 30 s. Its iteration takes 302 cycles and its right-hand
+side phase 34, so the solve window leaves (90,112 - 34) mod 302 = 82 cycles
+after the last whole iteration and the first phase must start by cycle
+8,274. Each solve starts at 8,215, 59 cycles before that, and period 3
+reaches the deadline after 298 iterations, as in the model.
 
 ``make tb-period-loop-planted`` plants faults in copies of the RTL and of
 the host actions, and the test must fail on each. It fails on a command row
@@ -363,12 +380,17 @@ written with +0 (caught by the step limit check and the words), a sequencer
 without the deadline check (244 iterations instead of 240), ``period_valid``
 never set, a slice gate that never opens for the side port, a converged
 iteration reported as a plain one, a changed ``COMMAND``, start bound or
-event count in the expected results, and host actions whose slice reads no
-longer meet the stream. It does not fail on a solver top whose host accesses
-do not wait for a slice request, so the target reports that fault as missed.
-The reads that meet the stream use memory 2 of the slice, and the ``l``
-requests use memories 1 and 3, so the collision that the wait prevents has
-no visible effect in this case.
+event count in the expected results, host actions whose slice accesses no
+longer meet the stream, and a solver top whose host accesses do not wait for
+a slice request. The start bound is lowered by 100 cycles in
+``period_loop_n2m1h3``, so the solve starts after it. Each RTL fault runs on
+``period_loop_n2m1h4`` and, if that run passes, on ``period_loop_n2m1h3``.
+
+A host write that does not wait is only seen when it reaches the slice in
+the cycle of an ``l`` write to the same slice. The slice's port check then
+stops the run with "two requests on one memory port". That cycle depends on
+the USB timing, so the fault is caught in some periods and not in others
+(``runs/planted-tables.md``).
 
 ADC samples
 -----------

@@ -131,6 +131,12 @@ Target                     Run
                            below it). Every case runs, and the target fails
                            at the end if any of them failed
 ``tb-full``                the full-size case ``TB_FULL``, outside CI
+``tb-period-loop``         the closed loop of the control period chapter on
+                           ``period_loop_n2m1h4``, with host ``l`` writes
+                           that meet the stream on memory 3
+``tb-period-loop-margin``  the same on ``period_loop_n2m1h3``, whose solves
+                           start 59 cycles before the latest start that the
+                           model allows, outside CI
 ``tb-icarus``              Icarus, four-state, ID and scratch, then 6,000
                            USB cycles with every control output checked
 ``tb-compare-wrappers``    the first short case with ASIC and with FPGA

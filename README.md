@@ -128,7 +128,7 @@ run records.
 | RTL line coverage, every testbench merged | 90% | 98.7% (5,002 of 5,069 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100%, every lane, slice and crossbar line | `fa732b7`, `make coverage` |
 | Four-state run, control outputs after reset | no X or Z | none | `make tb-icarus` in CI |
 | Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `fa732b7`, `make tb-netlist` |
-| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (these and the 100 of 101 rerun at `fa732b7`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 8 of 10 period-loop rows at `fa732b7` (known issue 19), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
+| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (these and the 100 of 101 rerun at `fa732b7`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 10 of 10 period-loop rows at `6410a99`, one of them caught only on some USB timings (known issue 19), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
 | CI on a clean clone with an empty HOME | under 20 minutes | passed in 512 s, and in 433 s at `fa732b7`, with the corner cases, the reset, memory and planted-table checks in (`.ci/run` at raised priority; 846 to 1,003 s on earlier commits on another machine) | `07c0986` |
 | Logic | 54,000 LUT4 for the whole design | 72,604 logic cells packed with every unit in (86%); 70,731 at `c964349` before the mends and the wrapped memories; run 5 placed 69,573 without the engine | `fa732b7` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
 | Block RAMs | 146 estimated | 204 of 208 packed | `fa732b7`, `doc/sizes.rst` |
@@ -279,14 +279,11 @@ Each item is open, with its reason.
     counted in every later cycle of the lane's clock. After the gap mend
     only a configuration that does not match the loaded schedule reaches
     that state. Closing it needs a new `factor_store` port.
-19. **Period-loop planted faults missed.** `make tb-period-loop-planted`
-    catches 8 of 10 at `fa732b7`. `host_ignores_side` is missed because the
-    host's reads use slice memory 2 and the `l` requests memories 1 and 3,
-    so the collision has no visible effect (`doc/period.rst`).
-    `start_bound_too_early` is missed because the testbench checks only that
-    a solve starts no later than its bound, and every solve starts about
-    190 cycles before it, so no case meets the bound. Both are gaps in the
-    cases, not equivalent faults (`runs/planted-tables.md`).
+19. **Period-loop side fault caught by timing.** `make
+    tb-period-loop-planted` catches 10 of 10 at `6410a99`. The host `l`
+    writes meet a stream `l` write in the same cycle only on some USB
+    timings, so `host_ignores_side` is caught with the committed seed but
+    missed on seeds 3 and 4 (`runs/planted-tables.md`).
 20. **Engine timing margin.** With its queues in `mem_sdp`, the
     refactorization engine meets 67 MHz out of context at 67.01 and 68.27
     MHz on seeds 1 and 2 (`fa732b7`), with almost nothing to spare on

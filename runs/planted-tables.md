@@ -79,3 +79,64 @@ The other planted targets were not run, because none of their rows changed.
 The moved rows 1 and 3 of `tests/mutations.tsv` (lines 33 and 261) still
 match once and `tools/mutate.py` follows them by text, so their line
 numbers were left as drawn.
+
+## Period-loop gaps closed
+
+Both misses were closed in `6410a99` by new host actions and a new case.
+The RTL was not changed.
+
+`start_bound_too_early` could not be reached in `period_loop_n2m1h4`.
+The period controller starts the h writes at cycle 8,192 whatever the time
+of the state commit, because a commit at 8,192 or later refuses the solve
+and an unfinished stream is abandoned. The first phase therefore starts at
+8,197 + 6 (N + M) in every period, and the bound is set by the case's
+schedule alone (margin (90,112 - rhs) mod iteration). `period_loop_n2m1h3`
+has an iteration of 302 cycles and a right-hand side phase of 34, so its
+margin is 82 cycles and the bound 8,271 against the start event at 8,212.
+Its tolerances of 2^-12 make period 3 run to the deadline, with 298
+iterations in the RTL and in the model. The row is now planted in that case.
+
+For `host_ignores_side` the host writes `l` of positions 1, 4 and 9 (slice 1,
+which takes three of the ten `l` requests) right after each boundary, with
+the model's values. These writes use memory 3, like the stream's `l` writes.
+The row `no_reads_in_stream` was followed to turn the new writes into
+SCRATCH writes as well, because it was missed once they met the stream.
+
+```
+period_loop_planted: start_bound_too_early: caught
+period_loop_planted: no_reads_in_stream: caught
+period_loop_planted: host_ignores_side: caught in the main case
+period_loop_planted: PASS, 10 planted faults caught
+[6012960000] %Error: vector_slice.v:1043: ... slice[1].u_vector: two requests on one memory port, ... write3 000009
+[tb] 9980590689 FAIL period 3: solve started at cycle 8212, the model allows 8171
+```
+
+| Row | `21ad353` | `6410a99` |
+| --- | --- | --- |
+| `start_bound_too_early` | missed, start 8,212, bound 8,401 | caught in `period_loop_n2m1h3`, start 8,212, bound 8,271 |
+| `host_ignores_side` | missed | caught, period 2 of `period_loop_n2m1h4` |
+| `no_reads_in_stream` | caught | missed with the writes unfollowed, caught after |
+| the other seven | caught | caught |
+
+`make tb-period-loop` took 42.3 s before and 42.6 s after, with 10,497
+checks (10,479 before) and 80 cycles of host accesses waiting for a slice
+request (55 before). `make tb-period-loop-margin` passes in 32 s and the
+planted target in 4 min 47 s with three jobs.
+
+The `host_ignores_side` catch depends on the USB timing. A host write that
+does not wait is only seen when it reaches the slice exactly 5 cycles after
+an `l` request to the same slice was delivered, and the host's accesses
+arrive 18 to 29 cycles after the boundary. A host access that meets a
+pending request delays that request until the access ends, after which the
+`l` write falls 8 cycles after the host write and never meets it. Runs of
+the faulty harness with the error limit raised gave these collisions:
+
+| `usb_seed` | 1 | 2 | 3 | 4 | 5 | 6 |
+| --- | --- | --- | --- | --- | --- | --- |
+| `period_loop_n2m1h4` | 1 | 1 | 0 | 0 | 1 | 0 |
+| `period_loop_n2m1h3` | 2 | 1 | 0 | 0 | 1 | not run |
+
+The target uses seed 1. Writes aimed at the predicted cycle of each `l`
+write (through OP_CYCLE waits) did worse, 1, 0 and 0 on seeds 1 to 3,
+because the jitter of the host's arrival is wider than the one cycle.
+`make tb-period-loop-long` was not rerun with the `l` writes.
