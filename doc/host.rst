@@ -285,17 +285,17 @@ or clock the usb domain from a PLL that cancels the insertion delay.
 Clock crossings
 ---------------
 
-============================  ==========  ====================================
-Crossing                      Direction   Kind
-============================  ==========  ====================================
-command FIFO pointer (4 bits) usb to core gray code, two flops
-command FIFO data (33 bits)   usb to core LUT RAM read, guarded by the pointer
-response FIFO pointer         core to usb gray code, two flops
-response FIFO data (34 bits)  core to usb LUT RAM read, guarded by the pointer
-handshake hold and ack        both        one bit each, two flops, 2 per
-                                          FIFO in each direction
-core reset                    core to usb two flops (``core_in_reset``)
-============================  ==========  ====================================
+=============================  ===========  ====================================
+Crossing                       Direction    Kind
+=============================  ===========  ====================================
+command FIFO pointer (4 bits)  usb to core  gray code, two flops
+command FIFO data (33 bits)    usb to core  LUT RAM read, guarded by the pointer
+response FIFO pointer          core to usb  gray code, two flops
+response FIFO data (34 bits)   core to usb  LUT RAM read, guarded by the pointer
+handshake hold and ack         both         one bit each, two flops, 2 per
+                                            FIFO in each direction
+core reset                     core to usb  two flops (``core_in_reset``)
+=============================  ===========  ====================================
 
 Every crossing net must be shorter than one period of its destination clock,
 and the bits of a gray pointer must not differ in delay by more than one

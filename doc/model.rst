@@ -38,29 +38,29 @@ Command                                What it does
 Every command that reads a schedule runs all checks first and writes nothing
 if one fails. Progress goes to standard output, errors to standard error.
 
-=================  ============================================================
-Option             Meaning
-=================  ============================================================
-``--params FILE``  timing constants, default ``rtl/params.json``
-``--out DIR``      output folder, default the folder of the problem file
-``--iters K``      ``solve``, ``rhscheck``: iterations, default 50
-``--cold``         ``loop``: start every period from zero vectors and the
-                   problem's rho
-``--fixed-rho``    ``loop``: no rho adaptation
-``--no-delay``     ``loop``: drive the plant with the period's own solution
-``--late LIST``    ``loop``: periods whose state misses the deadline (``3,7``)
+=======================  ============================================================
+Option                   Meaning
+=======================  ============================================================
+``--params FILE``        timing constants, default ``rtl/params.json``
+``--out DIR``            output folder, default the folder of the problem file
+``--iters K``            ``solve``, ``rhscheck``: iterations, default 50
+``--cold``               ``loop``: start every period from zero vectors and the
+                         problem's rho
+``--fixed-rho``          ``loop``: no rho adaptation
+``--no-delay``           ``loop``: drive the plant with the period's own solution
+``--late LIST``          ``loop``: periods whose state misses the deadline (``3,7``)
 ``--refactor-cycles N``
-                   ``loop``: the engine's run time (``REF_CYCLES``), which
-                   places the swap after a rho decision, default 0
+                         ``loop``: the engine's run time (``REF_CYCLES``), which
+                         places the swap after a rho decision, default 0
 ``--solve-start C``
-                   ``loop``: cycle of the first phase of each solve, default
-                   the state deadline plus ``5 + 6 (N + M)``
-``--swaps FILE``   ``loop``, ``solve``: take rho decisions but swap only at the
-                   points listed as ``swap PERIOD ITERATIONS K``, as the
-                   testbench reads them from the solver's SWAP events
-``--count N``      ``fpcheck``: random cases per group, default 1,000,000
-``--seed S``       ``fpcheck``: random seed, default 1
-=================  ============================================================
+                         ``loop``: cycle of the first phase of each solve, default
+                         the state deadline plus ``5 + 6 (N + M)``
+``--swaps FILE``         ``loop``, ``solve``: take rho decisions but swap only at the
+                         points listed as ``swap PERIOD ITERATIONS K``, as the
+                         testbench reads them from the solver's SWAP events
+``--count N``            ``fpcheck``: random cases per group, default 1,000,000
+``--seed S``             ``fpcheck``: random seed, default 1
+=======================  ============================================================
 
 ======  ===================================================================
 Status  Meaning
@@ -167,18 +167,18 @@ way through, both start a new solve with the predicted state in ``h``. After
 every iteration the norms and all 16 words of every row must be equal, or
 the command stops with status 4 and names the first word that differs.
 
-================  ===========================================================
-File              Content
-================  ===========================================================
-``expect.hex``    testbench expectation, format in the tool-files chapter
-``factor.txt``    L per lane entry and D^-1 per label (``factor`` only)
-``solve.log``     norms of every iteration (hex and decimal), the converged
-                  flag and the exact residuals
-``solution.txt``  ``var i x z v x_decimal`` and ``eq e lambda lambda_decimal``
-                  in natural order
-``residuals.txt`` residuals of the last iterate, and the first iteration that
-                  met the termination test
-================  ===========================================================
+=================  ===========================================================
+File               Content
+=================  ===========================================================
+``expect.hex``     testbench expectation, format in the tool-files chapter
+``factor.txt``     L per lane entry and D^-1 per label (``factor`` only)
+``solve.log``      norms of every iteration (hex and decimal), the converged
+                   flag and the exact residuals
+``solution.txt``   ``var i x z v x_decimal`` and ``eq e lambda lambda_decimal``
+                   in natural order
+``residuals.txt``  residuals of the last iterate, and the first iteration that
+                   met the termination test
+=================  ===========================================================
 
 The residuals are computed in double precision from the problem's own G,
 never from the tracked products:

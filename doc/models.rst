@@ -222,7 +222,7 @@ and ``tests/cases/murphi_trace_ring.txt`` and
 =====  =================================  ================================
 Case   Scenario                           Outcome the RTL must give
 =====  =================================  ================================
-T1     Burst 0 waits in the ring and     The host reads 0 and then a loss
+T1     Burst 0 waits in the ring and      The host reads 0 and then a loss
        burst 1 in the write FIFO, and     marker. A marker flagged at the
        bursts 2 and 3 are dropped at the  readout head instead arrived
        full write FIFO. The core domain   before 0 and left the loss of 1

@@ -1130,6 +1130,9 @@ Rows that change a generated log or only add plusargs have no source line
 and are counted apart. ``tests/mutations.tsv`` is matched on whole lines,
 because ``tools/mutate.py`` follows a moved line by its text.
 
+``make doc-check`` (in CI) parses every chapter with docutils and fails on
+any error, such as a table whose text runs into the column margin.
+
 Netlist smoke test
 ------------------
 
@@ -1422,64 +1425,64 @@ the watchdog. Every case first checks the reset values, the DECODE answers
 at 0x02C, 0x05C, 0x0FC, 0x100 and 0x060, and brings the MAC up as the
 chapter describes.
 
-==============  ==============================================================
-Case            Traffic and checks
-==============  ==============================================================
-``lines``       50 minimum frames, one of 1,518 and one of 1,522 (VLAN) back
-                to back with ``FLOW`` clear and no PAUSE sent, then 300
-                minimum, 30 maximum and 30 VLAN maximum frames at line rate
-                with ``FLOW`` set, while 40 frames of 1 to 1,518 bytes are
-                sent. Every frame delivered once and byte for byte, every
-                counter exact
-``errors``      per round: bad FCS, RX_ER, 63 and 26 bytes, 1,519, 1,522
-                without a tag, 1,523 with a tag, 2,000, another unicast,
-                broadcast, a bad FCS to another address, a short frame with
-                a bad FCS, 64, 65, 66, 67, 1,518 and 1,522 (VLAN) bytes, a
-                PAUSE to 01-80-C2-00-00-01, a PAUSE to another address and a
-                control frame with opcode 2. ``RX_FRAME`` flags and every
-                counter checked
-``drift_fast``  receive clock +100 ppm, 20 maximum, 200 minimum and 40
-                mixed frames with ``FLOW`` set, 30 maximum frames sent
-``drift_slow``  the same at -100 ppm
-``flood``       the partner honours PAUSE after 398 byte times (both PHYs,
-                cable both ways and its reaction, from the high-water table
-                of the chapter) and sends 40 maximum, 20 VLAN maximum, 100
-                mixed and 200 minimum frames while 20 maximum frames are
-                sent. No frame lost, fill measured when each XOFF PAUSE has
-                left and when the partner stops
-``ignore``      the partner ignores PAUSE and sends 150 mixed and 300
-                minimum frames. Delivered plus ``RX_DROPPED`` equals sent,
-                every delivered frame intact, ``RX_BAD_FCS`` zero
-``pause``       a PAUSE of 200 quanta during a frame: the frame completes,
-                the next starts no earlier than 102.4 us and at most 40
-                cycles later, ``STATUS.PAUSED`` set while four frames are
-                queued, and those leave with gaps of exactly 12 bytes. A
-                PAUSE of 65,535 quanta ended by quanta 0, and one of 1,000
-                replaced by 50
-``mdio``        reads of registers 0 to 3, writes and read-back of
-                registers 4 and 9, a write to read-only register 1, a
-                command while one runs (BUSY, not sent), MDC low when idle
-``reset_rx``    five eth_rx resets, each in the middle of a frame with four
-                frames held above a high-water mark of 40 words: the cut
-                frame and the held frames counted in ``RX_DROPPED``, XOFF
-                cleared with a PAUSE of quanta 0, no old frame delivered, a
-                frame starting in the first eth_rx cycle after the reset
-                ignored without a count, traffic resuming
-``reset_tx``    five eth_tx resets of 100 cycles, each in the second of four queued
-                frames (1,000 and 60 bytes in turn), half of them with a
-                PAUSE of 65,535 quanta running: one cut frame on the wire
-                each, ``TX_DROPPED`` equal to accepted minus sent, the next
-                frame out within 20 us, so the pause timer cleared
-``reset_short`` as ``reset_tx`` with 12 rounds and eth_tx reset requests of
-                3, 2 and 1 cycles in turn, shorter than the core side's
-                synchronizers
+==================  ==============================================================
+Case                Traffic and checks
+==================  ==============================================================
+``lines``           50 minimum frames, one of 1,518 and one of 1,522 (VLAN) back
+                    to back with ``FLOW`` clear and no PAUSE sent, then 300
+                    minimum, 30 maximum and 30 VLAN maximum frames at line rate
+                    with ``FLOW`` set, while 40 frames of 1 to 1,518 bytes are
+                    sent. Every frame delivered once and byte for byte, every
+                    counter exact
+``errors``          per round: bad FCS, RX_ER, 63 and 26 bytes, 1,519, 1,522
+                    without a tag, 1,523 with a tag, 2,000, another unicast,
+                    broadcast, a bad FCS to another address, a short frame with
+                    a bad FCS, 64, 65, 66, 67, 1,518 and 1,522 (VLAN) bytes, a
+                    PAUSE to 01-80-C2-00-00-01, a PAUSE to another address and a
+                    control frame with opcode 2. ``RX_FRAME`` flags and every
+                    counter checked
+``drift_fast``      receive clock +100 ppm, 20 maximum, 200 minimum and 40
+                    mixed frames with ``FLOW`` set, 30 maximum frames sent
+``drift_slow``      the same at -100 ppm
+``flood``           the partner honours PAUSE after 398 byte times (both PHYs,
+                    cable both ways and its reaction, from the high-water table
+                    of the chapter) and sends 40 maximum, 20 VLAN maximum, 100
+                    mixed and 200 minimum frames while 20 maximum frames are
+                    sent. No frame lost, fill measured when each XOFF PAUSE has
+                    left and when the partner stops
+``ignore``          the partner ignores PAUSE and sends 150 mixed and 300
+                    minimum frames. Delivered plus ``RX_DROPPED`` equals sent,
+                    every delivered frame intact, ``RX_BAD_FCS`` zero
+``pause``           a PAUSE of 200 quanta during a frame: the frame completes,
+                    the next starts no earlier than 102.4 us and at most 40
+                    cycles later, ``STATUS.PAUSED`` set while four frames are
+                    queued, and those leave with gaps of exactly 12 bytes. A
+                    PAUSE of 65,535 quanta ended by quanta 0, and one of 1,000
+                    replaced by 50
+``mdio``            reads of registers 0 to 3, writes and read-back of
+                    registers 4 and 9, a write to read-only register 1, a
+                    command while one runs (BUSY, not sent), MDC low when idle
+``reset_rx``        five eth_rx resets, each in the middle of a frame with four
+                    frames held above a high-water mark of 40 words: the cut
+                    frame and the held frames counted in ``RX_DROPPED``, XOFF
+                    cleared with a PAUSE of quanta 0, no old frame delivered, a
+                    frame starting in the first eth_rx cycle after the reset
+                    ignored without a count, traffic resuming
+``reset_tx``        five eth_tx resets of 100 cycles, each in the second of four queued
+                    frames (1,000 and 60 bytes in turn), half of them with a
+                    PAUSE of 65,535 quanta running: one cut frame on the wire
+                    each, ``TX_DROPPED`` equal to accepted minus sent, the next
+                    frame out within 20 us, so the pause timer cleared
+``reset_short``     as ``reset_tx`` with 12 rounds and eth_tx reset requests of
+                    3, 2 and 1 cycles in turn, shorter than the core side's
+                    synchronizers
 ``reset_short_rx``
-                as ``reset_rx`` with 12 rounds and eth_rx reset requests of
-                3, 2 and 1 cycles in mid-frame with four frames held
-``reset_core``  five core resets, each during a received and a sent frame,
-                the sent one cut, every register back to its reset value,
-                ``phy_rst_n`` low, traffic resuming after bring-up
-==============  ==============================================================
+                    as ``reset_rx`` with 12 rounds and eth_rx reset requests of
+                    3, 2 and 1 cycles in mid-frame with four frames held
+``reset_core``      five core resets, each during a received and a sent frame,
+                    the sent one cut, every register back to its reset value,
+                    ``phy_rst_n`` low, traffic resuming after bring-up
+==================  ==============================================================
 
 In every reset case one access is made in the first core cycle after the
 reset ends, a different one in each round.

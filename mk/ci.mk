@@ -1,17 +1,21 @@
 # CI test suite
 
-.PHONY: test test-fast mutants
+.PHONY: test test-fast mutants doc-check
 
 # checks that need no synthesis
 test-fast: lint vec-check sched-check sched-reject pytest tb-short tb-faults tb-compare-wrappers tb-icarus top-check wrap-equiv \
            cpu-check fw-period fw-rtl iotest-short trace-test tracetest-lint mac-test-ci tb-refactor-ctl tb-refctl host-rate \
-           tb-corner reset-check reset-check-planted planted-tables
+           tb-corner reset-check reset-check-planted planted-tables doc-check
 
 # The whole suite that .ci/run calls. Synthesis and packing are the longest
 # chain, so the planted faults run beside them rather than after.
 test:
 	$(MAKE) --no-print-directory test-fast synth pack mutants mem-check mem-check-planted
 	@echo "test: every check passed"
+
+# every chapter parses without a docutils error
+doc-check:
+	$(PYTHON) tools/doc_check.py $(sort $(wildcard doc/*.rst))
 
 # planted faults, each must be caught
 mutants:

@@ -61,7 +61,7 @@ the top level, the CPU against its instruction-set model step by step, the
 firmware
 on the model and on the CPU complex, the motor I/O cases at the pins, the
 trace unit against a HyperRAM model, the MAC against an RGMII PHY model,
-the host port's transmit rate,
+the host port's transmit rate, the top-level corner cases, the reset, memory-wrapper and planted-table checks, the document tables,
 compares the ASIC and FPGA wrapper traces, runs the four-state Icarus check,
 synthesizes and packs the whole design, and plants the faults listed in
 `tests/mutations.tsv`, each of which must be caught.
