@@ -245,10 +245,10 @@ stops after the iteration that converges, after MAX_ITER iterations, or after
 one iteration for STEP. A double error stops it at the end of the current
 phase, ABORT at the end of the current iteration. START and a periodic solve
 begin with the right-hand side phase. A STEP skips it when the run before it
-ended with an iteration and no idle register or slice word has been written
-and no swap has taken place since. START and STEP answer BUSY while
-FACTOR_VALID is clear, and
-a CTRL write that is answered BUSY starts nothing. STRUCT_FAULT stays set
+ended with an iteration and since then no idle register and no slice word
+has been written (a write of the read-only word 14 counts) and no swap has
+taken place. START and STEP answer BUSY while FACTOR_VALID is clear, and a
+CTRL write that is answered BUSY starts nothing. STRUCT_FAULT stays set
 until the host writes a structure entry's low word or a K value table entry.
 REFACTOR_REQ is cleared by a write of CONFIG and as the refactorization
 control section gives. RUN_CYCLES counts from the accepted START or

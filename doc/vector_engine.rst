@@ -183,14 +183,15 @@ Slice program
 ~~~~~~~~~~~~~
 
 The compiler decides when each row starts. Cycles are counted at the slice
-memories from the start pulse of the backward phase (cycle 0), so a backward
-access of slot ``u = T - 1 - t`` with port offset ``o`` of the solver
-specification (``backward.row_read`` 4, ``operand_read`` 7, ``write`` 15)
-happens in cycle ``u + o``. Label ``p`` is ready in cycle ``ready(p)``, one
-after the latest of these accesses:
+memories from the start pulse of the backward phase (cycle 0). Backward slot
+``u = T - 1 - t`` reaches the slice memories one cycle after the start
+pulse, so its access with port offset ``o`` happens in cycle ``u + o + 1``
+(offsets of the solver specification: ``backward.row_read`` 4,
+``operand_read`` 7, ``write`` 15). Label ``p`` is ready in cycle
+``ready(p)``, one after the latest of these accesses:
 
-* the row read ``u + 4`` of every close entry of row ``p``
-* the write ``u + 15`` of every entry whose column is ``p``
+* the row read ``u + 5`` of every close entry of row ``p``
+* the write ``u + 16`` of every entry whose column is ``p``
 
 A row with no such access is ready in cycle 0. The rows of a slice are
 listed in the order of their ready cycles, ties in local row order, and each
@@ -203,7 +204,7 @@ that meets three rules:
    (``units_var`` 2, ``units_eq`` 1).
 3. No memory 1 read of the row (``grid g + o`` for each ``o`` in
    ``mem1_read(K)``) falls in a cycle in which a close entry whose row lives
-   in the same slice reads memory 1 (``u + 4``).
+   in the same slice reads memory 1 (``u + 5``).
 
 The offsets of a row's accesses are counted in cycles from its start:
 
@@ -240,12 +241,12 @@ New right-hand side into w
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every row writes ``bn`` into word 13 in cycle ``grid g + b_write(K)``. The
-crossbar writes ``w`` until cycle ``T - 1 + backward.write``. A row whose
+crossbar writes ``w`` until cycle ``T + backward.write``. A row whose
 ``w`` write cycle ``grid g + w_write(K)`` comes later writes ``bn`` into
 words 0 and 4 in that cycle as well. Every other row joins the copy list,
 in the order of its ``b_write`` cycles (ties by start).
 
-The copy unit starts in cycle ``T + backward.write`` and moves one row of
+The copy unit starts in cycle ``T + backward.write + 1`` and moves one row of
 the list per cycle. It takes the next row in the first cycle ``c`` in which
 no engine row reads memory 3 (cycle ``grid g + o`` for ``o`` in
 ``mem3_read(K)``) and no engine row writes words 0 and 4 in ``c + 1``. It
