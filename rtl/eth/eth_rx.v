@@ -170,14 +170,21 @@ module eth_rx (
     wire match_broadcast = early_broadcast && (recent[7:0] == 8'hFF);
     wire match_pause     = early_pause && (recent[7:0] == PAUSE_ADDRESS[7:0]);
 
-    // buffer room, one word kept free and one for the write in flight
+    // Buffer room, one word kept free and one for the write in flight. The
+    // fill is below 1022 when its top bit is clear and bits 9:1 are not all
+    // ones, a test written on the bits so that no compare chain follows the
+    // subtraction's carry chain. Bit 0 does not change the test.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] fill_now = write_pos - release_bin;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             release_bin <= 11'd0;
             room        <= 1'b0;
         end else begin
             release_bin <= gray2bin(release_seen);
-            room        <= (write_pos - release_bin) < 11'd1022;
+            room        <= !fill_now[10] && (fill_now[9:1] != 9'h1FF);
         end
 
     wire        storing   = (!decided || keep) && !overflow && !too_long;
