@@ -28,7 +28,7 @@ RELEASE_STEPS := test model \
   tb-refctl-full tb-period-rho-full tb-faults-planted tb-refactor-ctl-planted tb-refctl-planted tb-period-rho-planted tb-period-loop-planted period-planted \
   cpu-long cpu-plant iotest iotest-planted trace-full trace-planted \
   mac-test mac-test-long mac-planted host-frames tb-netlist fp-soak coverage cov-planted \
-  ooc-lane ooc-vec ooc-cpu motor-ooc mac-ooc trace-ooc ooc-fp ooc-refactor host-ooc host-pads vec-size \
+  check-equiv ooc-lane ooc-vec ooc-cpu motor-ooc mac-ooc trace-ooc ooc-fp ooc-refactor host-ooc host-pads vec-size \
   pnr-standin placement-standin bit-standin pnr-seeds placement bit
 
 .PHONY: release

@@ -65,15 +65,28 @@ module fp_mul (
             s2_exp     <= $signed({1'b0, s1_exp_sum}) - 10'sd127;
         end
 
-    // normalize and round to nearest even
+    // Normalize and round to nearest even. The carry out of the rounding
+    // increment is formed on the bits (all ones and rounding up), and the
+    // range tests on the bits of the exponent, so that no carry chain
+    // follows another: the exponent plus the normalization shift is summed
+    // from registers while the significand rounds.
     wire        top      = s2_product[47];
     wire [23:0] mant     = top ? s2_product[47:24] : s2_product[46:23];
     wire        guard    = top ? s2_product[23] : s2_product[22];
     wire        sticky   = (|s2_product[21:0]) || (top && s2_product[22]);
     wire        round_up = guard && (sticky || mant[0]);
-    wire [24:0] rounded  = {1'b0, mant} + {24'd0, round_up};
+    wire        all_ones = top ? &s2_product[47:24] : &s2_product[46:23];
+    wire        carry    = round_up && all_ones;
+    wire [23:0] rounded  = mant + {23'd0, round_up};
     wire        unused_hidden = rounded[23];
-    wire signed [9:0] exp_final = s2_exp + $signed({9'd0, top}) + $signed({9'd0, rounded[24]});
+    wire [9:0]  exp_top  = s2_exp + {9'd0, top};
+    wire [7:0]  exp_out  = exp_top[7:0] + {7'd0, carry};
+
+    // exp_top + carry <= 0 and exp_top + carry >= 255, signed in ten bits
+    wire        top_max  = &exp_top[8:0];
+    wire        exp_low  = exp_top[9] || (carry ? top_max : exp_top[8:0] == 9'd0);
+    wire        exp_high = !exp_top[9] && (carry ? (exp_top[8] || (&exp_top[7:1])) && !top_max
+                                                 : exp_top[8] || (&exp_top[7:0]));
 
     // Flush to zero after rounding, because tininess is detected on the rounded value.
     always @(posedge clk)
@@ -82,11 +95,11 @@ module fp_mul (
                 y <= QNAN;
             else if (s2_inf)
                 y <= {s2_sign, 8'hFF, 23'd0};
-            else if (s2_zero || exp_final <= 10'sd0)
+            else if (s2_zero || exp_low)
                 y <= {s2_sign, 31'd0};
-            else if (exp_final >= 10'sd255)
+            else if (exp_high)
                 y <= {s2_sign, 8'hFF, 23'd0};
             else
-                y <= {s2_sign, exp_final[7:0], rounded[22:0]};
+                y <= {s2_sign, exp_out, rounded[22:0]};
         end
 endmodule
