@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Prove a timing rewrite of a module equal to the module at a base commit.
 
-The rewrite keeps every register, so yosys can pair the registers by name
-(equiv_make) and prove each paired signal equal by SAT over two cycles and
-induction (equiv_simple -seq 2, equiv_induct -seq 2). The module at the base
-commit comes from git. With --plant, one edit is made to the present module
-first, and the check must then fail.
+Where the rewrite keeps every register, yosys pairs the registers by name
+(equiv_make) and proves each paired signal equal by SAT over two cycles and
+induction (equiv_simple -seq 2, equiv_induct -seq 2). Where it changes a
+register's polarity, a miter of the two modules is proved by temporal
+induction from a cycle in which the reset input is asserted (sat
+-tempinduct). The module at the base commit comes from git. With --plant,
+one edit is made to the present module first, and the check must then fail.
 """
 
 import argparse
@@ -17,13 +19,16 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# module, its file, the files it instantiates, and a planted edit (old, new)
-# that changes its function
+# module, its file, the files it instantiates, a planted edit (old, new)
+# that changes its function, and the method: registers paired by name, or a
+# miter from reset with the reset input's name
 UNITS = {
     "eth_rx": ("rtl/eth/eth_rx.v", ["rtl/eth/eth_crc.v", "rtl/common/cdc_sync2.v"],
-               ("9'h1FF", "9'h1FE")),
+               ("9'h1FF", "9'h1FE"), None),
     "fp_mul": ("rtl/solver/fp_mul.v", [],
-               ("exp_top[8:0] == 9'd0", "exp_top[8:0] == 9'd1")),
+               ("exp_top[8:0] == 9'd0", "exp_top[8:0] == 9'd1"), None),
+    "cdc_reset_sync": ("rtl/common/cdc_reset_sync.v", [],
+                       ("chain[STAGES-2:0], 1'b0", "chain[STAGES-2:0], 1'b1"), "rst_in_n"),
 }
 
 
@@ -35,7 +40,7 @@ def rename(text, module, name):
 
 
 def check(unit, base, plant, work):
-    path, extra, planted = UNITS[unit]
+    path, extra, planted, reset = UNITS[unit]
     gold = subprocess.run(["git", "show", f"{base}:{path}"], cwd=ROOT, capture_output=True, text=True)
     if gold.returncode != 0:
         raise SystemExit(f"check-equiv: git show {base}:{path} failed: {gold.stderr.strip()}")
@@ -53,9 +58,14 @@ def check(unit, base, plant, work):
     with open(gate_file, "w") as handle:
         handle.write(rename(gate, unit, "gate"))
     sources = " ".join([gold_file, gate_file] + [os.path.join(ROOT, name) for name in extra])
-    script = (f"read_verilog {sources}; hierarchy; proc; flatten; opt_clean; async2sync; "
-              "equiv_make gold gate equiv; hierarchy -top equiv; "
-              "equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert")
+    if reset is None:
+        script = (f"read_verilog {sources}; hierarchy; proc; flatten; opt_clean; async2sync; "
+                  "equiv_make gold gate equiv; hierarchy -top equiv; "
+                  "equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert")
+    else:
+        script = (f"read_verilog {sources}; proc; async2sync; "
+                  "miter -equiv -flatten -make_outputs gold gate miter; hierarchy -top miter; "
+                  f"sat -verify -tempinduct -prove trigger 0 -seq 1 -set-at 1 in_{reset} 0 miter")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     status = [line for line in (result.stdout + result.stderr).splitlines() if "equiv" in line.lower()]
     return result.returncode == 0, status

@@ -82,6 +82,7 @@ pack: $(SYNTH_DIR)/turini.json fpga/turini.lpf
 # full place and route with one seed
 pnr: $(SYNTH_DIR)/turini.json fpga/turini.lpf
 	@mkdir -p $(PNR_DIR)/seed$(SEED)
+	@rm -f $(PNR_DIR)/seed$(SEED)/crossings.txt $(PNR_DIR)/seed$(SEED)/kill_path.txt
 	$(NEXTPNR) $(DEVICE) --json $< --lpf fpga/turini.lpf --seed $(SEED) $(PNR_FLAGS) \
 	  --log $(PNR_DIR)/seed$(SEED)/pnr.log \
 	  --report $(PNR_DIR)/seed$(SEED)/report.json --detailed-timing-report \
