@@ -150,6 +150,7 @@ module eth_tx (
     reg [31:0] word;
     reg [31:0] crc;
     reg [7:0]  out_byte;
+    reg        fcs_out;
     reg        out_valid;
     reg        sending_pause;
     reg [10:0] release_bin;
@@ -225,6 +226,7 @@ module eth_tx (
             word          <= 32'd0;
             crc           <= 32'hFFFF_FFFF;
             out_byte      <= 8'd0;
+            fcs_out       <= 1'b0;
             out_valid     <= 1'b0;
             in_data       <= 1'b0;
             body_last     <= 1'b0;
@@ -277,13 +279,16 @@ module eth_tx (
             absorb <= (state == BODY);
 
             // The CRC holds its start value up to the body, takes each body
-            // byte a cycle late and shifts out in FCS. absorb marks the body
-            // bytes and the first FCS cycle, so only the FCS test of the
-            // state stays in front of the CRC register.
-            if (state == FCS)
-                crc <= absorb ? {8'd0, crc_next[31:8]} : {8'd0, crc[31:8]};
-            else if (absorb)
+            // byte a cycle late, the last one in the first FCS cycle, and then
+            // shifts right by a byte. absorb marks the body bytes and the
+            // first FCS cycle. The output register takes the FCS bytes from
+            // the CRC register itself (fcs_out), so the CRC update never
+            // feeds out_byte.
+            fcs_out <= (state == FCS);
+            if (absorb)
                 crc <= crc_next;
+            else if (state == FCS)
+                crc <= {8'd0, crc[31:8]};
             else
                 crc <= 32'hFFFF_FFFF;
 
@@ -347,10 +352,6 @@ module eth_tx (
 
                 // take in the last body byte, then shift the FCS out
                 FCS: begin
-                    if (index[1:0] == 2'd0)
-                        out_byte <= ~crc_next[7:0];
-                    else
-                        out_byte <= ~crc[7:0];
                     index    <= index + 11'd1;
                     if (index[1:0] == 2'd3) begin
                         state <= GAP;
@@ -425,8 +426,8 @@ module eth_tx (
             tx_ctl_rise <= 1'b0;
             tx_ctl_fall <= 1'b0;
         end else begin
-            txd_rise    <= out_valid ? out_byte[3:0] : 4'd0;
-            txd_fall    <= out_valid ? out_byte[7:4] : 4'd0;
+            txd_rise    <= !out_valid ? 4'd0 : fcs_out ? ~crc[3:0] : out_byte[3:0];
+            txd_fall    <= !out_valid ? 4'd0 : fcs_out ? ~crc[7:4] : out_byte[7:4];
             tx_ctl_rise <= out_valid;
             tx_ctl_fall <= out_valid;
         end
