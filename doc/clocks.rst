@@ -54,7 +54,9 @@ Resets
 Each domain has a reset synchronizer (``cdc_reset_sync``) of two flops. Its
 request asserts the domain reset at once and releases it on the second edge
 of the domain's own clock, so the release is timed like any other path in the
-domain. A domain whose clock is stopped stays in reset until the clock runs.
+domain. Its flops hold the reset state high, so the last one drives the
+domain's flop resets without an inverter between. A domain whose clock is
+stopped stays in reset until the clock runs.
 
 =======  ================================================================
 Domain   Reset request

@@ -666,54 +666,53 @@ The figures are from yosys 0.69 ``synth_ecp5 -nowidelut`` of the unit alone
 (``make mac-synth``) and from nextpnr-ecp5 0.11.1 out of context on the
 LFE5U-85F (CABGA554, speed 7) with the eth clocks constrained to 167 MHz and
 the core clock to 67 MHz, a third above their rates (``make mac-ooc``, seeds
-1 to 4). Before is the RTL with the TX buffer read through a fabric register,
-after is the present RTL. The before figures of seeds 2 to 4 are those
-recorded earlier for the same RTL and tools, and seed 1 was run again with
-the same result. Seeds 5 and 6 were not run on the present RTL.
+1 to 4, commit ``0d78b62``).
 
-=================  =======  =======  ==========================================
-Resource           Before   After    Budget
-=================  =======  =======  ==========================================
-LUT4               1,714    1,717    2,750 LUT4 with two per CCU2C, 2,353 used
-CCU2C              318      318
-TRELLIS_DPR16X4    4        4        PAUSE FIFO storage
-Flip-flops         1,580    1,551
-DP16KD (EBR)       4        4        4
-MULT18X18D         0        0        0
-=================  =======  =======  ==========================================
+=================  =======  ==========================================
+Resource           Used     Budget
+=================  =======  ==========================================
+LUT4               1,663    2,750 LUT4 with two per CCU2C, 2,289 used
+CCU2C              313
+TRELLIS_DPR16X4    4        PAUSE FIFO storage
+Flip-flops         1,552
+DP16KD (EBR)       4        4
+MULT18X18D         0        0
+=================  =======  ==========================================
 
-======  =================  =================  =================  =============
-Seed    eth_rx (MHz)       eth_tx (MHz)       core (MHz)         longest
-        before, after      before, after      before, after      crossing
-======  =================  =================  =================  =============
-1       175.3, 184.2       150.1, 178.6       120.8, 128.4       1.88 ns
-2       176.1, 168.4       161.1, 178.3       121.8, 114.6       2.18 ns
-3       171.1, 172.1       155.5, 171.7       116.1, 118.6       1.98 ns
-4       186.8, 178.7       163.0, 186.4       119.1, 118.1       1.72 ns
-======  =================  =================  =================  =============
+======  ============  ============  ============  ==============
+Seed    eth_rx (MHz)  eth_tx (MHz)  core (MHz)    longest
+                                                  crossing
+======  ============  ============  ============  ==============
+1       176.99        188.47        112.84        1.64 ns
+2       197.36        204.54        127.24        1.76 ns
+3       187.51        189.61        115.27        2.17 ns
+4       179.66        185.46        119.56        1.78 ns
+======  ============  ============  ============  ==============
 
 Every clock meets its target on all four seeds. The crossing column is the
-largest routed delay between any two of the three clocks in the run of the
-present RTL, against the 8 ns bound.
+largest routed delay between any two of the three clocks, against the 8 ns
+bound. Seeds 5 and 6 were not run.
 
-Before the change the limiting eth_tx path on most seeds was the TX buffer
-read into the first eth_tx register, 5.05 ns of block RAM clock-to-out and
-1.1 to 1.6 ns of routing against 6.0 ns. yosys maps every inferred block RAM
-without its output register, so the FPGA wrapper instantiates the DP16KD
-blocks itself when ``OUTPUT_REGISTER`` is set, with ``REGMODE_B`` = OUTREG.
-The output register replaces the transmitter's own data register, so the
-frame on the wire is the same to the cycle. That step alone gave eth_tx 169
-to 189 MHz, but the placement it led to left eth_rx at 159 MHz on seed 3
-and eth_tx at 161 MHz on seed 1 behind two paths of seven LUT levels. Two
-more changes of the same kind followed.
+Five choices keep the eth paths short:
 
+* The FPGA wrapper instantiates the TX buffer's DP16KD blocks with
+  ``REGMODE_B`` = OUTREG when ``OUTPUT_REGISTER`` is set, because yosys maps
+  every inferred block RAM without its output register. The output register
+  takes the place of the transmitter's own data register, so the block
+  RAM's 5.05 ns clock-to-out does not reach the transmitter's logic.
 * The receiver compares the first five bytes of the destination a byte early
   and only the sixth in the cycle of the decision.
+* The receiver's room test takes the fill (write pointer less released
+  pointer) on its bits: below 1,022 words when bit 10 is clear and bits 9:1
+  are not all ones, so no compare chain follows the subtraction.
 * The transmitter's CRC register is chosen by ``absorb`` and an FCS test
-  alone. It holds the start value outside the body and the FCS, where it was
-  held or reloaded before, which changes no byte on the wire.
+  alone. It holds the start value outside the body and the FCS, takes the
+  last body byte in the first FCS cycle and then shifts right by a byte.
+* The output register takes the FCS bytes from the CRC register
+  (``fcs_out``), so the CRC update does not feed the transmitter's byte
+  register.
 
-The eth_tx paths that now limit are control paths of the transmit state
-machine, and on seed 3 they leave 2.8% of margin. eth_rx has 0.8% on seed 2. Out of context the eth resets are ports of the
-unit, so the routed delay of the two reset copies can only be checked in the
-whole design.
+The worst eth_rx path, on seed 1, has five LUT levels and no carry chain,
+5.65 ns in all. Out of context the eth resets are ports of the unit, so the
+routed delay of the two reset copies can only be checked in the whole
+design.

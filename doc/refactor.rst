@@ -360,18 +360,19 @@ Resources and timing
 
 The figures below come from yosys ``synth_ecp5 -nowidelut`` of the engine
 alone with the FPGA wrappers (``make ooc-refactor``), and from nextpnr-ecp5
-``--out-of-context`` at 67 MHz on two seeds. The engine before the contexts
-is given beside it, from the same tools and the same arithmetic units.
+``--out-of-context`` at 67 MHz on two seeds, at commit ``1028feb``. The
+engine before the contexts is given beside it, from the same tools and the
+multiplier before its rounding change.
 
 ==========================================  ========  =========  ========
 Resource                                    Budget    One chain  Contexts
 ==========================================  ========  =========  ========
-LUT4                                                  2,956      4,560
-CCU2C                                                 294        351
-LUT4, two per carry cell                    5,500     3,544      5,262
+LUT4                                                  2,956      4,581
+CCU2C                                                 294        349
+LUT4, two per carry cell                    5,500     3,544      5,279
 LUT RAM (DPR16X4)                                     8          99
-LUT4, two per carry cell and LUT RAM block  5,500     3,560      5,460
-logic cells in nextpnr                                3,754      6,090
+LUT4, two per carry cell and LUT RAM block  5,500     3,560      5,477
+logic cells in nextpnr                                3,754      6,107
 flip-flops                                            2,086      2,827
 MULT18X18D                                  24        8          8
 block RAM                                   6         25         25
@@ -409,16 +410,18 @@ synthesis count for both engines and above 5,500 for the engine with contexts.
 ==========  ==============================  ==================================
 Seed        Fmax after routing              Limit
 ==========  ==============================  ==================================
-1           67.0 MHz                        rounding of the second ``fp_mul``
-2           68.3 MHz                        alignment in ``fp_add``
+1           72.9 MHz                        entry queue read to the queue head
+2           71.8 MHz                        add and normalize in ``fp_add``
 ==========  ==============================  ==================================
 
-The product pick uses the hold test of the queue head from the cycle
-before, because taking it in the same cycle put the queue head, the hold
-test and the product queue read on one path (62.6 MHz on seed 2). The
-preference only orders independent sums, so the late value costs nothing in
-correctness, and the full-size count did not change. The margin over 67 MHz
-is small on both seeds.
+These figures are at commit ``1028feb``. ``fp_mul`` forms the carry out of
+its rounding increment on the significand's bits and sums the exponent
+from registers while the significand rounds, so no carry chain follows
+another in its last stage. The product pick uses the hold test of the queue
+head from the cycle before, because taking it in the same cycle put the
+queue head, the hold test and the product queue read on one path (62.6 MHz
+on seed 2). The preference only orders independent sums, so the late value
+costs nothing in correctness, and the full-size count did not change.
 
 Three registers keep the block RAM and decoder paths short. The K value
 passes a raw register ahead of its decoder, the decoder verdicts are

@@ -67,9 +67,9 @@ hierarchical synthesis of ``make vec-synth`` (yosys ``synth_ecp5
 ``-nowidelut``. The lanes and the crossbar are from ``runs/lane-size.md``
 (commit 2cb3002), the slices from ``runs/vector-engine.md`` (baeaf08), the
 sequencer from its connection to the refactorization engine (5f2e588), the
-engine from its memories in the wrappers (90f01ad), the CPU complex from its
-fixes (ca710d6), the MAC and trace from commit d907834, and the period
-control and host bridge from commit 2ee8c8e.
+engine from its multiplier change (1028feb), the CPU complex from its fixes
+(ca710d6), the MAC from commit 0d78b62, the trace from commit d907834, and
+the period control and host bridge from commit 2ee8c8e.
 
 ==================================  ========  ======  =======================
 Unit                                Estimate  Budget  Design
@@ -83,19 +83,24 @@ Sequencer                           3,500     4,000   4,100 (3,102 LUT4 and
                                                       499 CCU2C, with the
                                                       rho decision and swap)
 Period control                      in seq.           769
-Refactorization engine              5,000     5,500   5,262, and 99 LUT RAM
+Refactorization engine              5,000     5,500   5,279, and 99 LUT RAM
                                                       blocks
 CPU complex with motor I/O          4,500     5,000   4,903
-Ethernet MAC                        2,500     2,750   2,353
+Ethernet MAC                        2,500     2,750   2,289
 HyperRAM controller and trace       4,000     4,400   2,870
 Host bridge and register bus        1,000     1,100   639 for the bridge
-Whole design                        44,500    54,000  72,604 packed, every
+Whole design                        44,500    54,000  72,944 packed, every
                                                       unit in
 ==================================  ========  ======  =======================
 
 The whole-design figure is nextpnr's TRELLIS_COMB count after packing
-(``make pack``, in CI) at commit fa732b7, 86% of the device's 83,640, with
-every unit in and every memory in the wrappers. It was 71,403 at commit
+(``make pack``, in CI) at commit 0d78b62, 87% of the device's 83,640, with
+every unit in and every memory in the wrappers. It was 72,604 at commit
+fa732b7, before the multiplier's rounding change (12 LUT4 more and one
+carry cell fewer in each of the 18 multipliers) and the MAC's room test and
+FCS change (54 LUT4 and 5 carry cells fewer). Those account for about 120
+of the 340 cells; the rest comes from the mapping and packing of the
+flattened design. It was 71,403 at commit
 38bdee9 before the lane, slice, trace and MAC mends, 68,851 at commit
 0da549d before the refactorization engine's speed-up, and 70,731 at commit
 c964349 before the engine's queues, the clock-crossing FIFOs and the host

@@ -108,33 +108,34 @@ run records.
 | Model against double precision | one PWM count (`doc/solver.rst`, "Accuracy") | met at eps 2^-11 with the specified check pass, missed at the present 2^-10 on `full_n9m3h37` (1.35 counts on z); see known issue 6 | `83e1e41` model plus `runs/accuracy-model.diff`, `runs/accuracy.md` |
 | FP32 adder | as small as its function allows | 516 LUT4 equivalents (874 before), bit-exact on 500M random vectors | `c95fe58`, `runs/fp-units.md` |
 | Vector slice size | 1,700 LUT4 | 2,799 LUT4 and 274 CCU2C (3,347 equivalents with the stop and token mends; 3,325 at `baeaf08`, 3,838 before the second pass), not met | `1f5f788`, `make vec-size`, `runs/vector-engine.md` |
-| Vector slice out of context | 67 MHz | 70.67 / 73.27 MHz (75.01 / 73.31 at `baeaf08`) | `fa732b7`, `make ooc-vec` |
-| Sequencer out of context, with the rho decision and swap | 67 MHz | 68.53 / 69.67 MHz with the stop signal and the RUN_START hold (71.27 / 70.23 at `5f2e588`) | `fa732b7`, `make ooc-vec` |
+| Vector slice out of context | 67 MHz | 78.65 / 78.35 MHz | `476c52c`, `make ooc-vec`, `runs/carry-chains.md` |
+| Sequencer out of context, with the rho decision and swap | 67 MHz | 68.53 / 69.67 MHz, the thinnest unit (2.3% on seed 1, three carry chains on its worst path) | `476c52c`, `make ooc-vec`, `runs/carry-chains.md` |
+| Refactorization engine out of context | 67 MHz | 72.88 / 71.84 MHz | `476c52c`, `make ooc-refactor`, `doc/refactor.rst` |
 | Rho change in the periodic loop against the model's closed loop | every word, norm, COMMAND and period_valid | `periodrho_n2m1h4`: 8 periods, 10 swaps, 3,661 checks; `periodrho_full_n9m3h37`: 10 periods, a decision in period 0 swapped at an iteration end of period 5, 60,029 checks; 0 mismatches | `75371bc`, `make tb-period-rho`, `make tb-period-rho-full` |
 | Refactorization requests that meet a run | the specification's outcome, words equal to the model | an ECC single error inside the periodic loop, FACTORIZE before, in and after `solve_start`, a factor done in a periodic run's start-up: 4 periods, 1,374 checks, 0 mismatches; START and STEP at every lead around `done` in host runs (`swap_startup`); 17 of 17 planted periodic-rho faults | `243ca43`, `make tb-period-rho-events`, `make tb-refctl`, `make tb-period-rho-planted` |
 | Refactorization control against the model | every word across swaps | `small_n4m2h8`: FACTORIZE from reset, a rho swap at iteration 35 of a run, an idle swap, an ECC repair, a double-error stop and repair, a core reset in mid-run; 24,523 checks, 0 failed; 10 planted faults caught | `5f2e588`, `make tb-refactor-ctl` |
-| Solve lane out of context | 67 MHz | 79.47 MHz on seed 1 (79.33 / 74.57 at `2cb3002`) | `fa732b7`, `make ooc-lane`, `runs/lane-size.md` |
-| CPU core and complex out of context | 67 MHz | core 90.2 / 84.5 MHz with the `time` read path and the register file in `mem_dist`; complex 77.6 / 81.3 MHz at `089aa5e`, not rerun | `0c67e7a`, `runs/ooc-cpu.md` |
-| Motor I/O out of context | core 67, adc 133, osc 33 MHz | core 99.0 to 104.7, adc 211.6 to 224.4, osc 228.5 to 280.0 MHz on three seeds, with the ADC FIFOs' storage in `mem_sdp_2clk` | `fa732b7`, `make motor-ooc`, `doc/motor_io.rst` |
-| MAC out of context | eth 167, core 67 MHz | eth_tx 171.0 to 184.6, eth_rx 164.96 (seed 1, not met) to 189.7, core 118.1 to 134.5 MHz on seeds 1 to 4 with the PAUSE FIFO's storage in `mem_sdp_2clk`; 171.7 to 186.4, 168.4 to 184.2 and 114.6 to 128.4 at `d907834` before it | `fa732b7`, `make mac-ooc`, `doc/ethernet.rst` |
-| Trace unit out of context | hram 133, core 67, usb 80 MHz | hram 153 / 154, core 77 / 88, usb 105 / 113 MHz | `d907834`, `make trace-ooc`, `doc/trace.rst` |
+| Solve lane out of context | 67 MHz | 86.05 MHz on seed 1 | `476c52c`, `make ooc-lane`, `runs/carry-chains.md` |
+| CPU core and complex out of context | 67 MHz | core 90.20 / 84.49 MHz; complex 77.6 / 81.3 MHz at `089aa5e`, not rerun | `476c52c` (core), `make ooc-cpu`, `runs/ooc-cpu.md` |
+| Motor I/O out of context | core 67, adc 133, osc 33 MHz | core 106.06 to 111.07, adc 204.79 to 219.64, osc 267.24 to 312.99 MHz on three seeds | `476c52c`, `make motor-ooc`, `runs/carry-chains.md` |
+| MAC out of context | eth 167, core 67 MHz | eth_rx 176.99 to 197.36, eth_tx 185.46 to 204.54, core 112.84 to 127.24 MHz on seeds 1 to 4 | `0d78b62`, `make mac-ooc`, `doc/ethernet.rst`, `runs/carry-chains.md` |
+| Trace unit out of context | hram 133, core 67, usb 80 MHz | hram 153.07 / 154.18, core 77.35 / 87.88, usb 104.92 / 113.39 MHz | `476c52c`, `make trace-ooc`, `doc/trace.rst` |
 | CPU against the instruction-set model | every retire record | 22 directed programs and random streams in CI; 2,071,033 records in `cpu-long`, 0 mismatches | `ca710d6`, `make cpu-check` |
 | Firmware period on the CPU complex | state before the deadline, PWM before the boundary | STATE_COMMIT at cycle 3,486 to 3,492 of 8,192, last PWM write at 99,166 to 99,184 | `e58765b`, `make fw-rtl` |
 | ADC-to-PWM latency | one fixed count | 100,000 core cycles in every valid period, held period unchanged | `d4738cc`, `make iotest` |
-| Kill time, each cause to the pins | within 1 us | fault inputs and lock 0 ns, oscillator monitor 375.9 ns with lock held, core clock monitor 480 ns, FORCE 100 ns, KILL_LIMIT 120 ns (zero-delay simulation); fault pins to PWM pads 11.0 to 12.4 ns routed without the solver | `d4738cc`, `make iotest`; `bf1b0ff`, `runs/pnr-6.md` |
+| Kill time, each cause to the pins | within 1 us | fault inputs and lock 0 ns, oscillator monitor 375.9 ns with lock held, core clock monitor 480 ns, FORCE 100 ns, KILL_LIMIT 120 ns (zero-delay simulation); fault pins to PWM pads 11.03 to 11.77 ns routed without the solver | `d4738cc`, `make iotest`; `0d78b62`, `runs/pnr-8.md` |
 | Trace rates over 100 ms | 80 MB/s write with 40 MB/s read within 70% of 200 MB/s, ring 100 ms | 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms | `fa732b7`, `make trace-full` |
-| MAC at line rate | min and max frames, bad CRC, 100 ppm, PAUSE both ways, resets of any length | 13 of 13 cases pass, and 13 of 13 at ten times the traffic; PAUSE holds a flood without a loss; frames on the TX pins the same cycle for cycle as at the reference commit and with either wrapper set | `fa732b7`, `make mac-test`, `make mac-test-long`, `make mac-wire` |
+| MAC at line rate | min and max frames, bad CRC, 100 ppm, PAUSE both ways, resets of any length | 13 of 13 cases pass, and 13 of 13 at ten times the traffic; PAUSE holds a flood without a loss; frames on the TX pins the same cycle for cycle as at the reference commit (`baed317`, before the FCS change) and with either wrapper set | `0d78b62`, `make mac-test`, `make mac-test-long`, `make mac-wire` |
 | ASIC and FPGA wrapper traces | identical | identical at the top level and in the CPU testbench (24 programs) | `make tb-compare-wrappers`, `make cpu-check` in CI |
 | RTL line coverage, every testbench merged | 90% | 98.7% (5,002 of 5,069 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100%, every lane, slice and crossbar line | `fa732b7`, `make coverage` |
 | Four-state run, control outputs after reset | no X or Z | none | `make tb-icarus` in CI |
 | Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `fa732b7`, `make tb-netlist` |
-| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace and 51 MAC (these and the 100 of 101 rerun at `fa732b7`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 10 of 10 period-loop rows at `6410a99`, one of them caught only on some USB timings (known issue 19), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
+| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace (these and the 100 of 101 rerun at `fa732b7`) and 51 MAC (at `0d78b62`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 10 of 10 period-loop rows at `6410a99`, one of them caught only on some USB timings (known issue 18), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
 | CI on a clean clone with an empty HOME | under 20 minutes | passed in 512 s, and in 433 s at `fa732b7`, with the corner cases, the reset, memory and planted-table checks in (`.ci/run` at raised priority; 846 to 1,003 s on earlier commits on another machine) | `07c0986` |
-| Logic | 54,000 LUT4 for the whole design | 72,604 logic cells packed with every unit in (86%); 70,731 at `c964349` before the mends and the wrapped memories; run 5 placed 69,573 without the engine | `fa732b7` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
+| Logic | 54,000 LUT4 for the whole design | 72,944 logic cells packed with every unit in (87%); 72,604 at `fa732b7` before the timing mends, 70,731 at `c964349` before the corner-case mends and the wrapped memories; run 5 placed 69,573 without the engine | `0d78b62` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
 | Block RAMs | 146 estimated | 204 of 208 packed | `fa732b7`, `doc/sizes.rst` |
 | Multipliers | 92 | 76 packed | `fa732b7`, `doc/sizes.rst` |
 | Full-size place and route | every clock met, hold too, on the committed seed and one of three others | not met: run 4 stalled near 12,300 overused wires at 74%, run 5 near 37,000 at 83%; core 29 to 41 MHz after placement | `4594d1c`, `4ee434a`, `runs/pnr-4.md`, `runs/pnr-5.md` |
-| Place and route without the solver | every other clock met, crossings within bounds, kill path routed | every clock met on four seeds (core 64.71 to 69.63 MHz against 50, usb 73.93 to 81.06 against 60, hram 106.87 to 123.84 against 100, eth_tx 128.73 to 160.80 against 125), every crossing within its bound, fault pins to PWM pads 11.07 to 11.47 ns routed; solver replaced by a stand-in, device 15% full | `fa732b7`, `make pnr-standin`, `runs/pnr-7.md` (run 6 at `bf1b0ff`, `runs/pnr-6.md`) |
+| Place and route without the solver | every other clock met, crossings within bounds, kill path routed | every clock met on four seeds (core 65.60 to 69.80 MHz against 50, usb 70.58 to 81.73 against 60, hram 115.59 to 126.77 against 100, eth_tx 150.58 to 167.31 and eth_rx 160.18 to 184.40 against 125), every crossing within its bound, fault pins to PWM pads 11.03 to 11.77 ns routed; solver replaced by a stand-in, device 14% full; run 8 at `1028feb` failed eth_rx on seed 3 (123.50 MHz, reset fan-out through an inverter) | `0d78b62` (run 10), `make pnr-standin`, `runs/pnr-8.md` (run 7 at `fa732b7`, `runs/pnr-7.md`) |
 | Pins | every port with its pin and I/O standard | 80 of 80, banks and clock pins checked | `make pins-check` in CI |
 | Corner cases at the top level | each fails on the RTL before its mend and passes after | 8 cases in CI (`make tb-corner`): a new schedule after a run, a filler's L word in the bring-up and the engine flow, a stop at a phase boundary and its recovery, the period controller's l write, one PAUSE per XOFF change, the LOSS count behind a held packet, RUN_END after every run; each failed on `df3cbd7` and passes | `fa732b7`, `doc/verification.rst` |
 | Resets that assert under a running reader | none | 16 findings in the trace FIFOs on `df3cbd7`, none open at `fa732b7`; 24 findings waived on reading the RTL, each with its reason in `doc/clocks.rst` | `fa732b7`, `make reset-check` in CI |
@@ -158,9 +159,10 @@ Each item is open, with its reason.
    unchecked, and so are the three places the requirements name as hard to
    close. Run 6 (`runs/pnr-6.md`) routes every unit but the solver on four
    seeds with every clock met and every crossing within its bound, on a
-   device 13% full, and run 7 (`runs/pnr-7.md`) does the same at `fa732b7`
-   with the RTL mends of the corner cases in, device 15% full. The mends
-   inside the solver therefore have out-of-context figures only. nextpnr-ecp5 checks no hold time. A floorplan with region constraints (`fpga/floorplan.py`) did not
+   device 13% full, and run 10 (`runs/pnr-8.md`) does the same at
+   `0d78b62` with the RTL mends of the corner cases and the timing mends in,
+   device 14% full. The mends inside the solver therefore have out-of-context
+   figures only. nextpnr-ecp5 checks no hold time. A floorplan with region constraints (`fpga/floorplan.py`) did not
    converge with the static placer, and a lower HeAP density made the wire
    longer. The cause is size (item 2).
 2. **Logic is over budget.** The vector slices are 8 x 3,575 = 28,600
@@ -168,9 +170,9 @@ Each item is open, with its reason.
    size passes (`runs/vector-engine.md`), and the lanes with the crossbar
    19,887 (17,615 synthesized flat) against 17,000
    (`runs/lane-size.md`), 18,225 flat at `1f5f788` with the port select,
-   filler and stop mends. With every unit in, the design packs to 72,604
-   logic cells (86%) at `fa732b7`, 18,604 (34%) above the 54,000 budget
-   and 28,104 above the 44,500 estimate. See `doc/sizes.rst`.
+   filler and stop mends. With every unit in, the design packs to 72,944
+   logic cells (87%) at `0d78b62`, 18,944 (35%) above the 54,000 budget
+   and 28,444 above the 44,500 estimate. See `doc/sizes.rst`.
 3. **Refactorization control, meeting cases at short size only.** A rho
    change inside the periodic loop is compared with the model's closed
    loop at short size (`make tb-period-rho`) and at full size over 10
@@ -214,24 +216,16 @@ Each item is open, with its reason.
 7. **Warm start.** It saves at most about one iteration at full size,
    because the unshifted duals are one stage out of step with the moving
    reference (`runs/accuracy.md`).
-8. **MAC timing margin.** Out of context at `fa732b7`, eth_rx reaches
-   164.96 MHz on seed 1 against the 167 MHz that leaves a third of margin
-   (175.0 to 189.7 on seeds 2 to 4). Its worst path runs through two carry
-   chains of the receiver (6.06 ns, 3.57 ns of it routing), logic that
-   did not change in this round. The PAUSE FIFO's storage moved into a
-   wrapper, which changed the netlist and the placement. In context, run 7
-   gives eth_rx 157.65 to 173.19 MHz against 125. eth_tx meets 167 MHz on
-   seeds 1 to 4, and seeds 5 and 6 were not run again (`doc/ethernet.rst`).
-9. **HyperRAM read capture.** The read capture uses the system clock and
+8. **HyperRAM read capture.** The read capture uses the system clock and
    has no timing margin on the assumed figures. Capture on RWDS needs a
    change of the DDR cells at the top level (`doc/trace.rst`). The trace
    rate's margin is thin: 80.09 MB/s measured against 80, with a ceiling
    of 80.08 MB/s.
-10. **MAC short-reset release.** A planted fault that releases the core
-    side's held reset view early is not caught, because both synchronizers
-    are two flops long in zero-delay simulation. The row stays in
-    `tests/cases/mac_planted.tsv` as a comment with that reason.
-11. **Coverage outside CI.** `make coverage` merges every bench, the
+9. **MAC short-reset release.** A planted fault that releases the core
+   side's held reset view early is not caught, because both synchronizers
+   are two flops long in zero-delay simulation. The row stays in
+   `tests/cases/mac_planted.tsv` as a comment with that reason.
+10. **Coverage outside CI.** `make coverage` merges every bench, the
     refactorization engine's own included, to 98.7% of the RTL lines (5,002
     of 5,069 at `fa732b7`), above 90%. It takes about 16 minutes from an empty build
     folder and 3 to 5 minutes once the testbenches are built, so it and its
@@ -241,24 +235,24 @@ Each item is open, with its reason.
     cannot be reached, a `REF_CYCLES` read and the saturation of the
     corrected-event count, which need cases not yet written. The full-size
     runs do not feed the figure.
-12. **Assumed figures.** The FT232H pin timing and sustained rate, the
+11. **Assumed figures.** The FT232H pin timing and sustained rate, the
     ADC, HyperRAM and PHY timing, the OSCG tolerance of 15% and the RGMII
     clock delay in the PHY are taken from documentation, not measured. The
     usb domain cannot reset alone in hardware, so the testbench forces it.
-13. **Schedule density.** The stream length T is 84% efficient against the
+12. **Schedule density.** The stream length T is 84% efficient against the
     entries-per-lane bound, and the engine runs about 1,070 cycles past the
     backward solve because half the rows become ready in its last 300
     cycles.
-14. **Host load time.** A structure entry needs its high word written before
+13. **Host load time.** A structure entry needs its high word written before
     its low word, so every structure word is a one-word frame.
-15. **Reset check waivers.** `make reset-check` waives 24 findings on a
+14. **Reset check waivers.** `make reset-check` waives 24 findings on a
     reading of the RTL (domain-state copies acted on only at their rise,
     the MAC's one-flop reset views, settings taken only while the
     transmitter is disabled, independent flags in one synchronizer, the
     kill causes cleared on the osc clock too). Each waiver and its reason is
     in `doc/clocks.rst`. A one-bit `cdc_sync2` first stage is exempt as a
     reader, so a wrong multi-reader use behind one would not be reported.
-16. **Corner cases and their limits.** The new-schedule case rotates the
+15. **Corner cases and their limits.** The new-schedule case rotates the
     lanes of one schedule, which gives wrong operands but no crossbar
     collision, and compares the second iteration, because at iteration 0
     every column a lane starts on holds 0 and a wrong read changes nothing.
@@ -269,22 +263,18 @@ Each item is open, with its reason.
     sequencer alone outside the tree. A stop during a slice's backward
     phase is not exercised. Several precondition and time-out checks of the
     corner cases were not seen to fail (`doc/verification.rst`).
-17. **Trace event queue.** The solver's events pass an 8-entry queue, which
+16. **Trace event queue.** The solver's events pass an 8-entry queue, which
     takes the longest burst the sequencer gives (eight events in
     consecutive cycles). A long run of FAULT events from double errors in
     many consecutive cycles can still overrun it. Those losses are counted
     in LOSS markers (`doc/trace.rst`).
-18. **Left-over ECC pulse at a stop.** If a lane were still streaming when a
+17. **Left-over ECC pulse at a stop.** If a lane were still streaming when a
     run stops, a queued second corrected-error pulse could stay high and be
     counted in every later cycle of the lane's clock. After the gap mend
     only a configuration that does not match the loaded schedule reaches
     that state. Closing it needs a new `factor_store` port.
-19. **Period-loop side fault caught by timing.** `make
+18. **Period-loop side fault caught by timing.** `make
     tb-period-loop-planted` catches 10 of 10 at `6410a99`. The host `l`
     writes meet a stream `l` write in the same cycle only on some USB
     timings, so `host_ignores_side` is caught with the committed seed but
     missed on seeds 3 and 4 (`runs/planted-tables.md`).
-20. **Engine timing margin.** With its queues in `mem_sdp`, the
-    refactorization engine meets 67 MHz out of context at 67.01 and 68.27
-    MHz on seeds 1 and 2 (`fa732b7`), with almost nothing to spare on
-    seed 1.
