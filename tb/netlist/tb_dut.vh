@@ -43,6 +43,11 @@
 `define DUT_BUS_RDATA  netlist_bus_data
 `define DUT_BUS_ERROR  netlist_bus_error
 
+// The core reset synchronizer holds its state high in reset, so synthesis
+// folds rst_core_n into the flops' resets and keeps only the last flop.
+`undef DUT_CORE_RST_N
+`define DUT_CORE_RST_N (!dut.\u_rst_core.chain [1] )
+
 // The period and solver-event probes are internal nets that synthesis
 // renames, so the period monitor sees constants.
 `undef DUT_PERIOD_CYCLE
