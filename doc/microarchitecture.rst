@@ -469,23 +469,23 @@ flattened (yosys ``synth_ecp5 -nowidelut``), and compares it with the
 slice's budget of 1,700 LUT4 equivalents (LUT4 plus two per CCU2C). ``make
 vec-synth`` synthesizes the solver alone, keeps the hierarchy and prints the
 cell counts of the vector slice, the sequencer and the FP32 units. A slice
-synthesized alone with ``-nowidelut -noflatten``, each part counted without
-its submodules, is made of:
+synthesized alone with ``-nowidelut -noflatten`` at commit b83d750, each
+part counted without its submodules, is made of:
 
 ==================  =====  =====  =====  =======  ====  ===========
 Unit                LUT4   CCU2C  Flops  DPR16X4  EBRs  Multipliers
 ==================  =====  =====  =====  =======  ====  ===========
-vector slice        2,105  161    951    0        0     0
+vector slice        2,158  161    951    0        0     0
 fp_add              428    44     142    0        0     0
-fp_mul              88     62     203    0        0     4
+fp_mul              100    60     203    0        0     4
 secded decoder      155    0      0      0        0     0
 copy list           52     0      0      16       0     0
 memories (4)        8      0      0      0        4     0
 ==================  =====  =====  =====  =======  ====  ===========
 
-Flattened, the slice comes to 2,783 LUT4 and 271 CCU2C, which is 3,325 LUT4
-equivalents and 1,296 flops, so the eight slices need about 26,600 against
-13,600. Without the three arithmetic units the slice's own logic is mostly
+Flattened (``make vec-size``), the slice comes to 2,771 LUT4 and 273 CCU2C,
+which is 3,317 LUT4 equivalents and 1,296 flops, so the eight slices need
+about 26,500 against 13,600. Without the three arithmetic units the slice's own logic is mostly
 the selection of the four unit inputs among 28 sources of 32 bits, the
 addresses and write data of the four memories, the clamp's three IEEE
 comparisons and the host port. ``runs/vector-engine.md`` ("Size, second

@@ -117,7 +117,8 @@ slice is one FP32 adder (577), one multiplier (211), a D^-1 decoder (158)
 and about 2,630 of engine, port and host logic, mostly the selection of four
 unit inputs among 28 sources of 32 bits, the addresses and write data of
 four memories and the three comparisons of the clamp. Flattened with
-``-nowidelut`` (``make vec-size``), the slice is 3,325. The crossbar is the
+``-nowidelut`` (``make vec-size``), the slice is 3,317 at commit b83d750.
+The crossbar is the
 eight-way selection of the addresses of 16 slice read ports, the data of 8
 slice write ports and the data of 16 lane read ports, at five LUT4 per
 selected bit. Its write addresses are the read addresses of the same slice

@@ -104,10 +104,10 @@ run records.
 | Overflowing factor rejected | clear error | `reject_overflow` (16,753 entries) rejected, no schedule written | `e71e236`, `make sched-reject` |
 | Cycles per iteration, one-pair vector engine | not above 5,845 for `full_n9m3h37` | 5,805 (`full_n9m3h37`), 5,549 (`full_n8m4h36`) | `405ffe9`, `runs/vector-engine.md` |
 | Iterations in the solve window | at least 10 (15 before the change) | 15 (`full_n9m3h37`), 16 (`full_n8m4h36`), after one right-hand side phase | `405ffe9` |
-| RTL bit-exact with the model | every word of every iteration | small cases in CI; `full_n8m4h36`, 4 iterations of 6,147 words, 0 mismatches, `ITER_CYCLES` 5,549 equal to the compiler's in each, 56,116 checks (`fa732b7`); `full_n9m3h37`, 4 iterations of 6,105 words, 57,749 checks (`4a50dcf`) | `fa732b7`, `4a50dcf`, `make tb-full` |
+| RTL bit-exact with the model | every word of every iteration | small cases in CI; `full_n8m4h36`, 4 iterations of 6,147 words, 0 mismatches, `ITER_CYCLES` 5,549 equal to the compiler's in each, 56,116 checks (`b83d750`); `full_n9m3h37`, 4 iterations of 6,105 words, 57,749 checks (`4a50dcf`) | `b83d750`, `4a50dcf`, `make tb-full` |
 | Model against double precision | one PWM count (`doc/solver.rst`, "Accuracy") | met at eps 2^-11 with the specified check pass, missed at the present 2^-10 on `full_n9m3h37` (1.35 counts on z); see known issue 6 | `83e1e41` model plus `runs/accuracy-model.diff`, `runs/accuracy.md` |
 | FP32 adder | as small as its function allows | 516 LUT4 equivalents (874 before), bit-exact on 500M random vectors | `c95fe58`, `runs/fp-units.md` |
-| Vector slice size | 1,700 LUT4 | 2,799 LUT4 and 274 CCU2C (3,347 equivalents with the stop and token mends; 3,325 at `baeaf08`, 3,838 before the second pass), not met | `1f5f788`, `make vec-size`, `runs/vector-engine.md` |
+| Vector slice size | 1,700 LUT4 | 2,771 LUT4 and 273 CCU2C, 3,317 equivalents (3,347 at `1f5f788`, 3,838 before the second size pass), not met | `b83d750`, `make vec-size`, `runs/vector-engine.md` |
 | Vector slice out of context | 67 MHz | 78.65 / 78.35 MHz | `476c52c`, `make ooc-vec`, `runs/carry-chains.md` |
 | Sequencer out of context, with the rho decision and swap | 67 MHz | 68.53 / 69.67 MHz, the thinnest unit (2.3% on seed 1, three carry chains on its worst path) | `476c52c`, `make ooc-vec`, `runs/carry-chains.md` |
 | Refactorization engine out of context | 67 MHz | 72.88 / 71.84 MHz | `476c52c`, `make ooc-refactor`, `doc/refactor.rst` |
@@ -123,25 +123,25 @@ run records.
 | Firmware period on the CPU complex | state before the deadline, PWM before the boundary | STATE_COMMIT at cycle 3,486 to 3,492 of 8,192, last PWM write at 99,166 to 99,184 | `e58765b`, `make fw-rtl` |
 | ADC-to-PWM latency | one fixed count | 100,000 core cycles in every valid period, held period unchanged | `d4738cc`, `make iotest` |
 | Kill time, each cause to the pins | within 1 us | fault inputs and lock 0 ns, oscillator monitor 375.9 ns with lock held, core clock monitor 480 ns, FORCE 100 ns, KILL_LIMIT 120 ns (zero-delay simulation); fault pins to PWM pads 11.03 to 11.77 ns routed without the solver | `d4738cc`, `make iotest`; `0d78b62`, `runs/pnr-8.md` |
-| Trace rates over 100 ms | 80 MB/s write with 40 MB/s read within 70% of 200 MB/s, ring 100 ms | 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms | `fa732b7`, `make trace-full` |
+| Trace rates over 100 ms | 80 MB/s write with 40 MB/s read within 70% of 200 MB/s, ring 100 ms | 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms | `b83d750`, `make trace-full` |
 | MAC at line rate | min and max frames, bad CRC, 100 ppm, PAUSE both ways, resets of any length | 13 of 13 cases pass, and 13 of 13 at ten times the traffic; PAUSE holds a flood without a loss; frames on the TX pins the same cycle for cycle as at the reference commit (`baed317`, before the FCS change) and with either wrapper set | `0d78b62`, `make mac-test`, `make mac-test-long`, `make mac-wire` |
 | ASIC and FPGA wrapper traces | identical | identical at the top level and in the CPU testbench (24 programs) | `make tb-compare-wrappers`, `make cpu-check` in CI |
-| RTL line coverage, every testbench merged | 90% | 98.7% (5,002 of 5,069 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100%, every lane, slice and crossbar line | `fa732b7`, `make coverage` |
+| RTL line coverage, every testbench merged | 90% | 98.7% (5,002 of 5,069 lines of the FPGA build) with the refactorization engine's own benches; `refactor.v` 99.3%, `fp_recip.v` 100%, every lane, slice and crossbar line | `b83d750`, `make coverage` |
 | Four-state run, control outputs after reset | no X or Z | none | `make tb-icarus` in CI |
-| Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `fa732b7`, `make tb-netlist` |
-| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace (these and the 100 of 101 rerun at `fa732b7`) and 51 MAC (at `0d78b62`), 45 CPU faults outside CI; 8 of 8 top-level fault rows and 10 of 10 period-loop rows at `6410a99`, one of them caught only on some USB timings (known issue 18), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
-| CI on a clean clone with an empty HOME | under 20 minutes | passed in 512 s, and in 433 s at `fa732b7`, with the corner cases, the reset, memory and planted-table checks in (`.ci/run` at raised priority; 846 to 1,003 s on earlier commits on another machine) | `07c0986` |
+| Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `3b78ebf`, `make tb-netlist` |
+| Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace, 45 CPU faults, 8 of 8 top-level fault rows and 10 of 10 period-loop rows outside CI (all rerun at `b83d750`), and 51 MAC (at `0d78b62`), one of them caught only on some USB timings (known issue 18), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
+| CI on a clean clone with an empty HOME | under 20 minutes | passed in 480 s (`.ci/run` at raised priority; 433 to 549 s on the commits before it, 846 to 1,003 s on earlier commits on another machine) | `b83d750` |
 | Logic | 54,000 LUT4 for the whole design | 72,944 logic cells packed with every unit in (87%); 72,604 at `fa732b7` before the timing mends, 70,731 at `c964349` before the corner-case mends and the wrapped memories; run 5 placed 69,573 without the engine | `0d78b62` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
-| Block RAMs | 146 estimated | 204 of 208 packed | `fa732b7`, `doc/sizes.rst` |
-| Multipliers | 92 | 76 packed | `fa732b7`, `doc/sizes.rst` |
+| Block RAMs | 146 estimated | 204 of 208 packed | `0d78b62`, `doc/sizes.rst` |
+| Multipliers | 92 | 76 packed | `0d78b62`, `doc/sizes.rst` |
 | Full-size place and route | every clock met, hold too, on the committed seed and one of three others | not met: run 4 stalled near 12,300 overused wires at 74%, run 5 near 37,000 at 83%; core 29 to 41 MHz after placement | `4594d1c`, `4ee434a`, `runs/pnr-4.md`, `runs/pnr-5.md` |
 | Place and route without the solver | every other clock met, crossings within bounds, kill path routed | every clock met on four seeds (core 65.60 to 69.80 MHz against 50, usb 70.58 to 81.73 against 60, hram 115.59 to 126.77 against 100, eth_tx 150.58 to 167.31 and eth_rx 160.18 to 184.40 against 125), every crossing within its bound, fault pins to PWM pads 11.03 to 11.77 ns routed; solver replaced by a stand-in, device 14% full; run 8 at `1028feb` failed eth_rx on seed 3 (123.50 MHz, reset fan-out through an inverter) | `0d78b62` (run 10), `make pnr-standin`, `runs/pnr-8.md` (run 7 at `fa732b7`, `runs/pnr-7.md`) |
 | Pins | every port with its pin and I/O standard | 80 of 80, banks and clock pins checked | `make pins-check` in CI |
 | Corner cases at the top level | each fails on the RTL before its mend and passes after | 8 cases in CI (`make tb-corner`): a new schedule after a run, a filler's L word in the bring-up and the engine flow, a stop at a phase boundary and its recovery, the period controller's l write, one PAUSE per XOFF change, the LOSS count behind a held packet, RUN_END after every run; each failed on `df3cbd7` and passes | `fa732b7`, `doc/verification.rst` |
 | Resets that assert under a running reader | none | 16 findings in the trace FIFOs on `df3cbd7`, none open at `fa732b7`; 24 findings waived on reading the RTL, each with its reason in `doc/clocks.rst` | `fa732b7`, `make reset-check` in CI |
 | Memories outside the wrappers | none | 14 arrays (refactorization queues, clock-crossing FIFO storage, host buffers) on `df3cbd7`, 153 of 313 LUT RAM cells; none at `fa732b7` | `fa732b7`, `make mem-check` in CI |
-| Host port frames through the assembled design | the rate table of `doc/host.rst` | MAC window 1,029 and 1,026 usb clocks for 256-word write and read frames, CPU SRAM window 1,191 and 1,225 | `fa732b7`, `make host-frames` |
-| Protocol models | no error within five minutes | trace ring 1,021,830 states in 19 s, factor handoff 18,896 states in 2 s | `fa732b7`, `make model` |
+| Host port frames through the assembled design | the rate table of `doc/host.rst` | MAC window 1,029 and 1,026 usb clocks for 256-word write and read frames, CPU SRAM window 1,191 and 1,225 | `b83d750`, `make host-frames` |
+| Protocol models | no error within five minutes | trace ring 1,021,830 states in 19 s, factor handoff 18,896 states in 2 s | `b83d750`, `make model` |
 
 ## Known issues
 
@@ -227,7 +227,7 @@ Each item is open, with its reason.
    `tests/cases/mac_planted.tsv` as a comment with that reason.
 10. **Coverage outside CI.** `make coverage` merges every bench, the
     refactorization engine's own included, to 98.7% of the RTL lines (5,002
-    of 5,069 at `fa732b7`), above 90%. It takes about 16 minutes from an empty build
+    of 5,069 at `b83d750`), above 90%. It takes about 16 minutes from an empty build
     folder and 3 to 5 minutes once the testbenches are built, so it and its
     directed cases (`tb/tb_cov.vh`) run outside CI. The 67 lines not reached
     are listed in `build/coverage/uncovered.txt` with their reasons in

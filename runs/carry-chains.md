@@ -182,3 +182,33 @@ did not change in this round, and the README's status table gives its margin.
 
 `trace-ooc` prints the last seven timing lines of each log, which leaves out
 the final usb_clk figure; the figures above are read from the logs.
+
+## Release checks on the present RTL
+
+Run at `b83d750` (RTL as at `0d78b62`) with `make release` over every step
+but the full-size place and route, which does not route (`runs/pnr-5.md`),
+and the steps already run above (out-of-context timing, the stand-in
+layout, `mac-test`, `mac-test-long`, `mac-planted`):
+
+| Step | Result |
+| --- | --- |
+| `tb-full` | `full_n8m4h36`, 4 iterations of 6,147 words, 56,116 checks, 0 mismatches |
+| `tb-refactor-full` | 456,605 cycles, 26,196 words compared, 0 mismatches |
+| `tb-period-loop-long`, `tb-period-loop-margin` | 25,197 and 8,820 checks, 0 errors |
+| `tb-refctl-full`, `tb-period-rho-full` | 25,785 and 60,029 checks, 0 errors |
+| planted runs | top-level faults 8 of 8, refactorization control 10 of 10, top-level refactorization control 100 of 101 (the listed equivalent fault, so the step reports FAIL as before), periodic rho 17 of 17, period loop 10 of 10, period reference 9 design, 6 stimulus and 6 case faults, CPU 45, motor I/O 30, trace 53, coverage cases 22 |
+| `model` | trace ring 1,021,830 states in 19 s, factor handoff 18,896 states in 2 s |
+| `cpu-long` | 300 random programs in lockstep with the instruction-set model |
+| `iotest`, `trace-full` | every case; 80.09 MB/s write, 40.00 MB/s read, 63.9% of the bus, ring 104.7 ms |
+| `fp-soak` | 100 million operand pairs, 0 mismatches |
+| `coverage` | 98.7%, 5,002 of 5,069 lines |
+| `host-frames`, `host-pads` | pass; 12 of 12 pad registers in the I/O logic |
+| `dpref-small`, `dpref-full` | every period converged, warm and cold |
+| `vec-size` | 3,317 LUT4 equivalents against 1,700, FAIL as listed (known issue 2) |
+| `tb-netlist` | failed to build, then passed at `3b78ebf` (below) |
+
+`tb-netlist` failed first: its testbench probes `dut.rst_core_n`, and with
+the reset synchronizer holding its state high, synthesis folds that net
+into the flops' resets and leaves no such name in the netlist. The netlist
+header now takes the probe as the complement of `u_rst_core.chain[1]`, and
+the smoke test passes on `small_n2m1h4` with 1,056 checks (`3b78ebf`).
