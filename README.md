@@ -130,7 +130,7 @@ run records.
 | Four-state run, control outputs after reset | no X or Z | none | `make tb-icarus` in CI |
 | Netlist smoke test | passes | passes on `small_n2m1h4`, 1,056 checks and every result word the same as the model's, with the block RAM model's output register in | `3b78ebf`, `make tb-netlist` |
 | Planted faults caught | every one | 4 of 4 in CI (one in the LPF); 10 refactorization control at the solver and 100 of 101 at the top level (the miss is an equivalent fault, `doc/verification.rst`; seven log rows follow the clean log as it changed with the USB stage register), 17 of 17 in the periodic rho loop, 22 for the coverage cases, 30 motor I/O, 53 trace, 45 CPU faults, 8 of 8 top-level fault rows and 10 of 10 period-loop rows outside CI (all rerun at `b83d750`), and 51 MAC (at `0d78b62`), one of them caught only on some USB timings (known issue 18), every row of every table matching its line once (`make planted-tables` in CI); the reset and memory checks each fail on a planted input in CI | `tests/mutations.tsv` |
-| CI on a clean clone with an empty HOME | under 20 minutes | passed in 480 s (`.ci/run` at raised priority; 433 to 549 s on the commits before it, 846 to 1,003 s on earlier commits on another machine) | `b83d750` |
+| CI on a clean clone with an empty HOME | under 20 minutes | passed in 402 s, and in 480 s at `b83d750` (`.ci/run` at raised priority; 433 to 549 s on earlier commits, 846 to 1,003 s on another machine) | `1172f3d` |
 | Logic | 54,000 LUT4 for the whole design | 72,944 logic cells packed with every unit in (87%); 72,604 at `fa732b7` before the timing mends, 70,731 at `c964349` before the corner-case mends and the wrapped memories; run 5 placed 69,573 without the engine | `0d78b62` (`make pack` in CI), `runs/pnr-5.md`, `doc/sizes.rst` |
 | Block RAMs | 146 estimated | 204 of 208 packed | `0d78b62`, `doc/sizes.rst` |
 | Multipliers | 92 | 76 packed | `0d78b62`, `doc/sizes.rst` |
