@@ -201,8 +201,8 @@ Each item is open, with its reason.
    column labels in the entry list (about 10 more block RAMs), a port B
    address per lane and a second adder. The engine uses 25 block RAMs
    against 6, for an index of every entry's address, so the design needs
-   204 of 208 block RAMs. Out of context nextpnr counts 6,090 logic cells
-   for it against its 5,500 budget, which synthesis meets (5,262 LUT4
+   204 of 208 block RAMs. Out of context nextpnr counts 6,107 logic cells
+   for it against its 5,500 budget, which synthesis meets (5,279 LUT4
    equivalents plus 99 LUT RAM blocks). `doc/refactor.rst`.
 5. **Termination test unsound at high rho.** The tracked dual norm can read
    below the exact dual residual by a drift that grows with rho and reaches
